@@ -1,0 +1,347 @@
+Kestrel-SF interface
+====================
+
+Kestrel-SF is one snoop-filter slice. It tracks, for every line that it holds, which of eight compute chiplets may have a copy. Two request ports take lookups from the fabric, two response ports return what the filter knew before each request, and a credit link carries back-invalidations to the die-to-die layer when the filter must forget a line. An APB port holds the hash masks and the status.
+
+This document defines what is seen at the ports and at the APB registers. It is the reference for the testbench and for the reference model.
+
+Clocks and ports
+----------------
+
+Every port but the APB group and ``apb_rst_n`` belongs to ``clk``. All outputs are driven from flip-flops and all inputs are captured in flip-flops, so no port reaches another port combinationally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to ``clk``
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - request valid
+   * - ``req0_ready``, ``req1_ready``
+     - out
+     - 1
+     - request ready
+   * - ``req0_data``, ``req1_data``
+     - in
+     - 64
+     - request word
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - 1
+     - response valid
+   * - ``rsp0_ready``, ``rsp1_ready``
+     - in
+     - 1
+     - response ready
+   * - ``rsp0_data``, ``rsp1_data``
+     - out
+     - 48
+     - response word
+   * - ``bi_valid``
+     - out
+     - 1
+     - back-invalidation word valid, one cycle per word
+   * - ``bi_data``
+     - out
+     - 56
+     - back-invalidation word
+   * - ``bi_credit``
+     - in
+     - 1
+     - one credit for each cycle in which it is high
+   * - ``bi_link_up``
+     - out
+     - 1
+     - the credit counter is running
+   * - ``apb_clk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to ``apb_clk``
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - APB response
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional operation
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode; 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 20
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 20
+     - scan chain outputs
+
+Handshakes
+----------
+
+A transfer on a valid/ready port happens at a rising edge of ``clk`` at which both signals are high. A sender that raises valid holds it and its data unchanged until the transfer. The slice never lowers ``req*_ready`` or ``rsp*_valid`` for any reason other than its own state, and ``rsp*_valid`` never depends on ``rsp*_ready`` in the same cycle.
+
+Request word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 30:0
+     - ``addr``
+     - slice-local line address
+   * - 33:31
+     - ``op``
+     - opcode
+   * - 36:34
+     - ``src``
+     - requesting chiplet, 0 to 7
+   * - 48:37
+     - ``txid``
+     - transaction id, returned in the response
+   * - 62:49
+     - reserved
+     - ignored
+   * - 63
+     - ``parity``
+     - even parity over bits 63:0 (the XOR of all 64 bits is 0)
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - ``op``
+     - name
+     - effect on the line's entry
+   * - 0
+     - ``LOOKUP``
+     - none (non-allocating lookup)
+   * - 1
+     - ``READ_SHARED``
+     - allocating: presence gains ``src``; state becomes ``SHARED``
+   * - 2
+     - ``READ_EXCL``
+     - allocating: presence becomes ``src`` alone; state becomes ``EXCLUSIVE``
+   * - 3
+     - ``RELEASE``
+     - presence loses ``src``; the entry is removed when presence becomes empty, and the state is otherwise kept
+   * - 4 to 7
+     - reserved
+     - none; answered with status ``BAD_OP``
+
+A line that the filter does not hold reads as presence 0 and state ``INVALID``. ``LOOKUP`` and ``RELEASE`` of such a line change nothing. The states are ``INVALID`` (0), ``SHARED`` (1) and ``EXCLUSIVE`` (2). An ``EXCLUSIVE`` line may be dirty in its one holder.
+
+A request with wrong parity is answered with status ``PARITY`` and has no effect. Its ``txid`` and ``src`` fields are returned as received.
+
+Response word
+-------------
+
+Every accepted request gets exactly one response, on the port that accepted it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - ``txid``
+     - the request's transaction id
+   * - 19:12
+     - ``presence``
+     - the line's presence before the request
+   * - 21:20
+     - ``state``
+     - the line's state before the request
+   * - 22
+     - ``hit``
+     - the filter held the line
+   * - 23
+     - ``victim``
+     - the line was held in a victim way
+   * - 25:24
+     - ``status``
+     - 0 ``OK``, 1 ``PARITY``, 2 ``BAD_OP``, 3 ``ARRAY_ERROR``
+   * - 28:26
+     - ``src``
+     - the request's ``src``
+   * - 46:29
+     - reserved
+     - 0
+   * - 47
+     - ``parity``
+     - even parity over bits 47:0
+
+With status other than ``OK``, ``presence``, ``state``, ``hit`` and ``victim`` are 0. ``ARRAY_ERROR`` answers a request whose set was read with a parity error in any of its entries or in its replacement word. Such a request has no effect. The set's entries are left in place, and the error is counted.
+
+The fabric uses ``presence`` to decide which chiplets to snoop. It is exact for the line, except that after ``READ_SHARED`` a chiplet that has silently dropped the line is still listed.
+
+Ordering
+--------
+
+The filter applies requests to one line in the order in which they were accepted. Requests accepted at the same edge on both ports are applied port 0 first. Every response reports the line as it stood just before its own request was applied, after every earlier request to that line.
+
+Requests to different lines are independent, and their order is free. Responses of one port may leave in any order, and no response order across ports is given.
+
+The filter may evict a line at any time to make room. The eviction takes the line's entry as it stands at that point of the line's request order, and sends a back-invalidation with that presence and state. Requests to the line that are applied after the eviction find it untracked. A response to such a request does not leave before the back-invalidation of the eviction has left on the link. The same holds for every line of the evicted line's sector (address bits 30:4): a request to the sector that is accepted after the back-invalidation is queued waits for it to leave before it is applied.
+
+A back-invalidation is sent for every eviction, and only for an eviction. Its presence is never empty.
+
+Back-invalidation link
+----------------------
+
+``bi_data`` carries one word in each cycle in which ``bi_valid`` is high. No handshake is needed beyond credits. The slice sends a word only while it holds a credit, and each word uses one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 30:0
+     - ``addr``
+     - the evicted line
+   * - 38:31
+     - ``presence``
+     - chiplets to invalidate
+   * - 40:39
+     - ``state``
+     - the entry's state
+   * - 44:41
+     - ``seq``
+     - words sent since the core reset ended, modulo 16; the first word has 0
+   * - 54:45
+     - reserved
+     - 0
+   * - 55
+     - ``parity``
+     - even parity over bits 55:0
+
+The slice's credit counter is 0 when ``bi_link_up`` rises, and it counts up to 32. The die-to-die layer grants at most 32 credits that it has not seen used. ``bi_link_up`` is low while the core is in reset and rises on the fourth edge after the core logic leaves reset. The layer voids every earlier grant while ``bi_link_up`` is low, and grants its free entries again after it rises. Credits given while ``bi_link_up`` is low are ignored.
+
+Back-invalidations leave in the order of the evictions of each bank. With credits withheld, the slice keeps accepting requests until its queue of 32 words and its internal buffers are full, and then stops accepting requests that could evict. It resumes once credits return, with nothing lost.
+
+Hash
+----
+
+The ten low address bits are hashed with the 21-bit tag ``t = addr[30:10]``. Hash bit ``i`` is ``addr[i] XOR parity(t AND mask[i])`` for ``i`` from 0 to 9. Bits 7:0 give the set and bits 9:8 the bank. Masks 0 to 7 are the set masks and masks 8 and 9 the bank masks. All masks are 0 after an APB reset, so that the hash is the identity.
+
+Rebalance walk
+--------------
+
+A commit of new bank masks, while the filter holds lines, starts a walk. During a walk the filter keeps answering requests. Each line keeps its set and moves to the bank that the new masks give, with its entry unchanged. The walk goes over the sets in order. Until a set is walked, requests to it use the old bank masks, and afterwards the new ones. No eviction is caused by the walk other than those needed to fit moved entries into a full set. At the end of the walk, ``STATUS.walk_busy`` falls, and the old masks are gone. The responses are those of a filter whose masks never changed, apart from the evictions.
+
+APB registers
+-------------
+
+Transfers follow AMBA APB with wait states. ``apb_pready`` is low while the APB logic is in reset and high otherwise. ``apb_prdata`` is 0 on writes and on errors. An address that is not listed, a write to a read-only register and an access with ``apb_paddr[1:0]`` not 0 are answered with ``apb_pslverr`` high and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - read
+     - 0x4B534601
+   * - 0x004
+     - ``CTRL``
+     - write
+     - bit 0 ``commit``: write 1 to send the staged masks to the core; reads 0
+   * - 0x008
+     - ``STATUS``
+     - read, bit 3 write 1 to clear
+     - bit 0 ``init_done``, bit 1 ``walk_busy``, bit 2 ``commit_busy``, bit 3 ``commit_refused``, bits 16:8 ``walk_set``
+   * - 0x00C
+     - ``ERRORS``
+     - read
+     - bits 15:0 requests with bad parity, bits 31:16 reads with an array error; each saturates, and a core reset clears both
+   * - 0x010 + 4i
+     - ``MASK0`` to ``MASK9``
+     - read and write
+     - bits 20:0 staged mask ``i``
+   * - 0x040 + 4i
+     - ``ACTIVE0`` to ``ACTIVE9``
+     - read
+     - bits 20:0 mask ``i`` as the core uses it for requests to the walked sets
+
+A write of ``CTRL.commit`` sets ``commit_busy`` until the core has taken the staged masks. While it is set, writes to ``MASKi`` and ``CTRL`` are refused with ``apb_pslverr``. The core takes a commit as follows.
+
+- If the core has accepted no request since its reset ended, all ten masks take effect at once. No walk is needed.
+- Otherwise, if the staged set masks equal the active ones and no walk is running, the new bank masks start a walk.
+- Otherwise the commit is refused: nothing changes and ``commit_refused`` is set.
+
+``STATUS`` and ``ERRORS`` show the core's state as it was at most 16 ``apb_clk`` cycles earlier. ``walk_set`` shows the set under walk, and 256 when no walk runs. ``init_done`` rises when the core's arrays are cleared after a core reset. The ``ACTIVE`` registers follow commits and the end of a walk with the same delay.
+
+Resets
+------
+
+Both resets are asserted and released at any time, and each is synchronized in its own domain before it acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every core register, the arrays (cleared after release), the credit counter, a walk in progress and the error counters
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - the APB registers and staged masks
+
+A reset shorter than its minimum may be missed or may act only in part.
+
+**Core reset.** At the second rising edge of ``clk`` after ``rst_n`` falls, ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` go low. Two edges later the rest of the core is reset. A request accepted before its port's ready fell, and not yet answered, is dropped without a response. Back-invalidations not yet sent are dropped. After ``rst_n`` rises, the core leaves reset within four edges, clears its arrays for 260 cycles at most, and only then raises ``req*_ready``. ``bi_link_up`` rises before the clear ends. The core then holds no lines. Its active masks are those of the last completed commit (an APB reset does not clear them). A walk in progress is dropped, and the core continues with the new bank masks, since it holds no lines to move. A commit that was pending at the core reset is taken after the core leaves reset.
+
+**APB reset.** ``apb_pready`` goes low at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and rises at the second edge after ``apb_rst_n`` rises, which ends any wait. A transfer in progress is dropped. The core keeps running on its active masks, and a walk in progress continues. A commit that the core had not taken yet is dropped.
+
+Test modes
+----------
+
+With ``scan_mode`` high, both reset synchronizers pass their reset input straight through, and every clock gate is open. With ``scan_en`` high, every flip-flop but the synchronizers shifts from ``scan_in`` to ``scan_out`` on 20 chains. In functional operation both are 0.
+
+Latency
+-------
+
+With ``rsp*_ready`` held high and no other traffic, a request that hits in a main way completes its response handshake at the tenth edge after its request handshake or earlier, and one that hits in a victim way at the fourteenth or earlier.

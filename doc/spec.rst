@@ -1,0 +1,503 @@
+Kestrel-SF specification
+========================
+
+Kestrel-SF is the hashed snoop-filter slice of the server processor's I/O die. The die carries 16 slices, and each filters snoops for eight compute chiplets. Two 64-bit request ports enter the top, an XOR hash picks one of four banks and one of 256 sets, and each bank answers from an 8-way tag array. Full sets spill into two victim banks at the top. Lines that the filter must forget leave as back-invalidations on a 56-bit credit link to the die-to-die layer. The slice is built in ASAP7 for an 800 MHz core clock.
+
+The behaviour at the ports and registers is defined in the Kestrel-SF interface document. This document gives the implementation: levels, pipelines, internal interfaces, memories, floorplan, clocking, power and budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+   * - top
+     - ``kestrel_sf``
+     - 1
+     - 15,000
+   * - partition
+     - ``ksf_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+
+The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - module
+     - instances
+     - job
+   * - ``ksf_reset_ctrl``
+     - 2
+     - reset synchronizer and the staged reset of one domain
+   * - ``ksf_req_port``
+     - 2
+     - request port register with a two-entry skid buffer, parity and opcode check, outstanding-response count
+   * - ``ksf_route``
+     - 1
+     - hash with old and new masks, walk pointer, sector table, routing to the banks, walk commands, move forwarding
+   * - ``ksf_victim``
+     - 2
+     - victim bank ``v`` for banks ``2v`` and ``2v+1``: row read-merge-write, victim lookups, spills, walk reads
+   * - ``ksf_bi_queue``
+     - 1
+     - 32-entry back-invalidation queue, credit counter, link word
+   * - ``ksf_rsp_merge``
+     - 1
+     - bank responses onto the port of each request
+   * - ``ksf_apb_regs``
+     - 1
+     - APB registers and staged masks (``apb_clk``)
+   * - ``ksf_cfg_sync``
+     - 1
+     - mask commit and status crossings by four-phase handshake
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``ksf_sram_256x64``, ``ksf_sram_256x32``, ``ksf_sram_256x128``, ``ksf_sram_32x46``, ``ksf_clock_gate`` and ``ksf_sync``. Each module stands in its own file.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - ``func``
+     - ``shift``
+     - registers
+   * - core
+     - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - every bank, route, victim, queue and merge register
+   * - APB
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - APB registers and the APB side of the crossings
+
+The clocks are asynchronous. Uncertainty is 40 ps for setup and 8 ps for hold in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation and 10% on the SRAMs, which have a typical view only. Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 by case analysis, and ``shift`` holds both at 1.
+
+Port budgets count from the mean clock arrival at the port registers. Requests and response ready inputs have 560 ps of input delay, and responses and request ready outputs 500 ps of output delay. The link has 650 ps both ways. APB has 4 ns both ways on ``apb_clk``. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Scan ports are timed only in ``shift``, with 2 ns both ways.
+
+Resets
+------
+
+Each reset enters ``ksf_reset_ctrl`` of its domain. A two-stage synchronizer samples the reset pin as data, so that assertion and release are both synchronous. Its output resets the port-facing flops at once (``port_rst``), and two further flops delay it to the rest of the domain (``core_rst``). Port outputs therefore fall two edges before the logic behind them is reset, and no port accepts a transfer while that logic is in reset. With ``scan_mode`` high, both outputs follow the reset pin directly. Every flop but the synchronizer's uses a synchronous reset, so that every other flop can be a scan flop.
+
+The banks receive ``core_rst`` as an ordinary input, registered once at each bank's edge to ease the long route. After ``core_rst`` is released, each bank clears its 256 sets and each victim bank its 256 rows, one per cycle, and reports ``init_done``. ``ksf_req_port`` raises ready when every unit has reported it.
+
+The minimum low times of the interface document follow from this pipeline. The core needs 2 synchronizer edges, 2 staging edges and 1 bank input edge, so 5 edges reach every core flop. The 16-cycle minimum leaves room for the asynchronous handshakes of ``ksf_cfg_sync`` to see the reset. The APB domain needs 4 edges.
+
+Top pipeline
+------------
+
+Edge 0 is the request handshake. All edges are of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - register written
+   * - 0
+     - ``ksf_req_port``
+     - port register (skid head)
+   * - 1
+     - ``ksf_route``
+     - route register: set, old and new bank, walk select, sector match
+   * - 2
+     - ``ksf_bank``
+     - input queue
+   * - 3
+     - ``ksf_bank``
+     - issue register, which drives the five SRAMs' pins
+   * - 4
+     - SRAM
+     - address captured
+   * - 5
+     - ``ksf_bank``
+     - read data checked and compared
+   * - 6
+     - ``ksf_bank``
+     - decision and response register at the bank pins
+   * - 7
+     - ``ksf_rsp_merge``
+     - response output register (``rsp*_valid``)
+   * - 8
+     - fabric
+     - response handshake
+
+A victim lookup leaves the bank at edge 6, is queued in the victim bank at edge 7, read at edge 8 and compared at edge 9, returns to the bank at edge 10, and is answered from the bank's response register at edge 11, so that its handshake falls at edge 13.
+
+**Port.** ``ksf_req_port`` keeps ``req*_ready`` registered. Ready is high when the skid buffer has room, the core has finished its clear, and fewer than 32 responses of the port are outstanding. Each port's response buffer in ``ksf_rsp_merge`` has 32 slots, so a response never waits for room. The port checks parity and opcode and marks the request with its status.
+
+**Route.** The route register holds each port's request with its set, its bank under the old and the new masks, and the bank chosen by the walk pointer. A set below the walk pointer takes the new bank. The route register forwards both entries in the same cycle, or neither, when:
+
+- no entry's sector matches a back-invalidation in the sector table,
+- no entry's set equals the set under walk,
+- each bank has input-queue room for what it is sent, by the free count that the bank reports.
+
+Holding both ports keeps same-set order between them while one request waits. A forwarded request goes to its bank on lane 0 (from port 0) or lane 1 (from port 1). Requests with a bad parity or opcode go to bank 0 and set 0, where they take one slot and touch nothing.
+
+**Sector table.** It holds the sector key (address bits 30:4) of every back-invalidation from the cycle in which ``ksf_victim`` produces it until it leaves on the link: 32 entries beside the queue's slots and 4 for the words in transit. The 1R1W queue holds only the payload, since its one read port serves the link.
+
+**Walk.** A walk command for set ``s`` is written into every bank's lane 0 at one edge, in order with requests, while both ports are held. The route stage advances the walk pointer when every bank has reported set ``s`` finished. During the walk of set ``s`` the route stage holds requests to ``s``.
+
+**Moves.** Each bank's moved entries come to ``ksf_route``, which forwards each to the move lane of its new bank, one per bank and cycle, oldest source first. A move into set ``s`` is sent only after the destination bank's own walk read of ``s`` has completed. The walk pointer advances when every bank has completed its walk read of ``s``, every move of ``s`` has been inserted, and each bank reports that it holds no move.
+
+Bank
+----
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     - core clock; reset, active high, synchronous
+   * - ``bank_id``
+     - in
+     - 2
+     - this bank's index
+   * - ``lane0_valid``, ``lane1_valid``
+     - in
+     - 1
+     - request or walk command from the route stage
+   * - ``lane0_data``, ``lane1_data``
+     - in
+     - 51
+     - lane word
+   * - ``lane_free``
+     - out
+     - 5
+     - free input-queue entries after this edge's writes
+   * - ``move_mask``
+     - in
+     - 42
+     - old XOR new bank masks: bits 20:0 for hash bit 8, bits 41:21 for hash bit 9
+   * - ``move_in_valid``
+     - in
+     - 1
+     - moved entry for this bank
+   * - ``move_in_data``
+     - in
+     - 40
+     - set (7:0), entry (39:8)
+   * - ``move_in_free``
+     - out
+     - 3
+     - free move-queue entries
+   * - ``move_out_valid``
+     - out
+     - 1
+     - entry leaving this bank
+   * - ``move_out_data``
+     - out
+     - 42
+     - new bank (1:0), set (9:2), entry (41:10)
+   * - ``move_out_ready``
+     - in
+     - 1
+     - the route stage takes the entry
+   * - ``walk_read_done``
+     - out
+     - 1
+     - one-cycle pulse: the walk read of the set under walk has completed
+   * - ``move_pending``
+     - out
+     - 1
+     - moves are held in the move queues
+   * - ``rsp_valid``
+     - out
+     - 1
+     - bank response
+   * - ``rsp_data``
+     - out
+     - 30
+     - bank response word
+   * - ``vic_req_valid``
+     - out
+     - 1
+     - victim request
+   * - ``vic_req_data``
+     - out
+     - 52
+     - victim request word
+   * - ``vic_req_ready``
+     - in
+     - 1
+     - the victim bank takes the request
+   * - ``vic_rsp_valid``
+     - in
+     - 1
+     - victim result
+   * - ``vic_rsp_data``
+     - in
+     - 38
+     - victim result word
+   * - ``spill_done_valid``
+     - in
+     - 1
+     - a spill of this bank is resolved
+   * - ``spill_done_tag``
+     - in
+     - 3
+     - its tag
+   * - ``init_done``
+     - out
+     - 1
+     - the clear after reset has finished
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the bank's four scan chains
+
+.. list-table:: Lane word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - kind: 0 request, 1 walk command
+   * - 1
+     - port
+   * - 22:2
+     - tag (address bits 30:10)
+   * - 30:23
+     - set
+   * - 33:31
+     - op
+   * - 36:34
+     - src
+   * - 48:37
+     - txid
+   * - 50:49
+     - status from the port (0 ``OK``, 1 ``PARITY``, 2 ``BAD_OP``)
+
+.. list-table:: Entry (32 bits, in the tag SRAMs and the victim rows)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 20:0
+     - tag
+   * - 28:21
+     - presence
+   * - 30:29
+     - state (0 ``INVALID``, 1 ``SHARED``, 2 ``EXCLUSIVE``)
+   * - 31
+     - even parity over bits 31:0
+
+An entry is valid when its state is not ``INVALID``. An all-zero word is a valid encoding of an empty way, so the clear writes zeros.
+
+.. list-table:: Replacement word (32 bits, in the 256x32 SRAM)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0
+     - tree pseudo-LRU over the eight main ways
+   * - 7
+     - overflow: a main entry of this set has spilled since the clear
+   * - 8
+     - victim way 0 valid
+   * - 18:9
+     - victim way 0 partial tag (tag bits 9:0)
+   * - 19
+     - victim way 1 valid
+   * - 29:20
+     - victim way 1 partial tag
+   * - 30
+     - victim LRU: the way to spill into when both are valid
+   * - 31
+     - even parity over bits 31:0
+
+.. list-table:: Bank response word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - port
+   * - 12:1
+     - txid
+   * - 20:13
+     - presence
+   * - 22:21
+     - state
+   * - 23
+     - hit
+   * - 24
+     - victim
+   * - 26:25
+     - status
+   * - 29:27
+     - src
+
+**SRAM use.** Tag SRAM ``k`` (k = 0 to 3) holds ways ``2k`` (bits 31:0) and ``2k+1`` (bits 63:32) of every set, so one read returns the whole set. All five SRAMs of a bank share the issue register's address and enable. An operation that changes a set writes the changed 64-bit words and the replacement word in one write-back slot.
+
+**Input queue.** 16 entries, two writes (lane 0 first) and one read per cycle.
+
+**Move queue.** 4 entries for moves from other banks.
+
+**Replay queue.** A FIFO of ``REPLAY_DEPTH`` entries, a parameter of 16 to 32. While it holds any request, every request from the input queue goes to its tail, so it keeps arrival order. A full replay queue stops the input queue.
+
+**Issue stage.** Each cycle it puts one of these into the issue register, in this order of priority:
+
+1. a write-back, in the slot that the pipeline reserves for it,
+2. a victim miss returning to the bank, which re-reads its set,
+3. the replay-queue head,
+4. the input-queue head, or its transfer to the replay tail,
+5. a move from the move queue.
+
+A candidate is not issued while its set matches an in-flight operation, the set under walk (for requests; moves and the walk command itself are exempt), or an unresolved spill of this bank. A request that is blocked at the input-queue head goes to the replay tail. The in-flight table has five entries. Each is held from issue until the operation's write-back passes through the issue register, or until its decision if it changes nothing. An operation that waits for a victim result keeps its entry until its final write-back.
+
+The decision and the issue register form a one-cycle loop, and the issue register drives the address, enable and write pins of the five SRAMs. The loop is closed by RTL structure and placement, never by retiming. Its registers may be duplicated, one copy beside the SRAM pins and one beside the compare logic.
+
+**Lookup.** The read set is checked for parity and compared with the tag. A main hit answers at once, updates the pseudo-LRU and writes back when the entry or the pseudo-LRU changes. A ``LOOKUP`` that hits writes nothing. A miss whose tag bits 9:0 match a valid victim way's partial tag is sent to the victim bank, and only then is its in-flight entry held across the round trip. A victim hit is answered from the victim result at once, and the replacement-word update (victim LRU, and the valid bit when the entry was removed) is written back from the copy of the word that the in-flight entry keeps. A victim miss re-reads its set and completes as a main miss. Any other miss is answered at once. An allocating miss takes a free main way, or spills the pseudo-LRU way.
+
+**Spill.** The bank picks the victim way (an invalid one, else the one that the victim LRU bit names), writes the new partial tag and valid bit into its replacement word at write-back, and posts a spill request with a spill tag. The entry is released at write-back. The spill stays unresolved until ``spill_done`` returns its tag, which happens when the victim row has been read and, if an old entry was evicted, its back-invalidation has left on the link. While a spill is unresolved, candidates for its set are not issued, so no request to the evicted line is applied before its back-invalidation leaves. The bank has 8 spill tags and issues no allocating request while fewer than 5 are free.
+
+**Walk.** The walk command reads set ``s``. Each valid main entry whose bank changes (``bank_id XOR parity(tag AND move_mask)``) is removed at write-back and placed in the move-out buffer of 10 entries. If either victim way is valid, the command then sends a walk read to the victim bank, which removes the moving victim entries and returns them to the route stage itself. The command keeps its in-flight entry until the victim result has returned and the replacement word has been written, and then pulses ``walk_read_done``. A move into set ``s`` is an allocating insert of a whole entry. The walk is exempt from the unresolved-spill hold for moves only.
+
+**Errors.** A request whose set reads with a parity error is answered with ``ARRAY_ERROR`` and changes nothing.
+
+Victim bank
+-----------
+
+``ksf_victim`` ``v`` owns one 256x128 SRAM. Bits 63:0 of row ``s`` hold banks ``2v``'s two victim ways of set ``s`` and bits 127:64 those of bank ``2v+1``. It serves one request per slot from a two-entry queue for each bank, alternating between banks. Every request is a read followed, where something changes, by a write of the whole row. The row stays busy from its read to its write for both banks, so no two read-merge-writes of one row overlap.
+
+.. list-table:: Victim request word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - kind: 0 lookup, 1 spill, 2 walk read
+   * - 9:2
+     - set
+   * - 41:10
+     - entry: for a lookup, the tag with op in bits 28:26 and src in 25:23 in place of presence; for a spill, the whole entry
+   * - 42
+     - way, for a spill
+   * - 45:43
+     - spill tag
+   * - 46
+     - mask select of the spilled way's old entry: 1 for the new masks
+   * - 51:47
+     - reserved
+
+For a lookup the victim bank compares the tag with the bank's two ways, applies the op in place on a hit (removing the entry when presence becomes empty), and returns the old entry. For a spill it writes the entry into the way and, if the way held a valid entry, sends that entry to ``ksf_bi_queue`` as an eviction, after rebuilding its address with the masks that the mask select names. A spill that evicts nothing is resolved at once. For a walk read it removes the entries whose bank changes and sends them to ``ksf_route`` as moves.
+
+.. list-table:: Victim result word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - hit
+   * - 1
+     - way
+   * - 33:2
+     - old entry
+   * - 35:34
+     - valid bits of ways 0 and 1 after the operation
+   * - 37:36
+     - kind
+
+Back-invalidation queue
+-----------------------
+
+``ksf_bi_queue`` takes up to two evictions per cycle into a two-entry staging buffer and writes one per cycle into the 32x46 register file. The queue word holds the address (30:0), presence (38:31), state (40:39), bank (42:41) and spill tag (45:43). The head leaves on the link when a credit is held, and its bank's ``spill_done`` is then returned with its tag. A full queue stops the victim banks, which stop taking spills, and the banks then stop allocating. No request path waits on the link otherwise, so the slice drains once credits return.
+
+Response merge
+--------------
+
+Each port has a 32-slot response buffer that takes up to four bank responses per cycle and sends one, oldest first. Since a port admits only as many requests as its buffer holds, no bank ever waits for the merge.
+
+Configuration crossing
+----------------------
+
+``ksf_apb_regs`` keeps the staged masks. A commit raises a request that ``ksf_cfg_sync`` passes through a ``ksf_sync`` into the core. The masks stay unchanged while the request is high, so the core captures them in one cycle once the synchronized request arrives, and answers with an acknowledge through another synchronizer. The APB side lowers the request when the acknowledge arrives, and the core lowers the acknowledge when the request falls.
+
+A second handshake of the same kind runs continuously from the core to the APB side. The core captures its status (``init_done``, ``walk_busy``, ``walk_set``, ``commit_refused`` events, both error counters and the ten active masks) into a hold register, raises its request, and the APB side copies the hold register when the synchronized request arrives. A round trip takes under 16 ``apb_clk`` cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - master
+     - size (um)
+     - count
+     - level
+     - power (assumed)
+   * - tag ways
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 4 per bank, 16
+     - bank
+     - 3.5 mW each
+   * - replacement word
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 1 per bank, 4
+     - bank
+     - 2 mW each
+   * - victim banks
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 2
+     - top
+     - 6 mW each
+   * - back-invalidation queue
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 1
+     - top
+     - 2 mW
+
+The 23 SRAMs have a typical Liberty view only, with about 220 ps clock-to-output and 50 ps setup and hold. Their timing carries a 10% derate, and figures that rest on them are estimates. All pins lie on M4 along the macro's west edge. The register file's own model has the wrong ports, so the project supplies its model.
+
+Throughput
+----------
+
+Two lookups per cycle on uniform addresses bring each bank 0.5 operations per cycle. A bank issues one slot per cycle, so its load is 0.5 x (1 + m) for a fraction m of modifying operations. Uniform addresses over 2^31 lines nearly always miss, so once every set and its victim ways are full, every allocation spills. Each spill costs its victim bank one read and one write, about 0.67 accesses per cycle for the pair of banks that share it at m = 1/3. The link carries the same 0.67 back-invalidations per cycle. Each response port carries the requests of its own port, one per cycle, so the response buffers only absorb latency jitter.
+
+Floorplan
+---------
+
+The top is a rectangle of about 415 x 155 um. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
+
+A bank is a rectangle of about 84 x 130 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. The issue registers sit at the centroid of the five address-pin groups, and the input and replay queues between the spine and the south pins. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge.
+
+Clock tree
+----------
+
+The clock enters at the top's southwest corner. The trunk runs along the south strip to a balanced tap below each bank's clock pin and to the east column. Insertion delay is at most 595 ps at SS at every register and SRAM clock pin, measured flat: about 250 ps from the port to each bank's clock pin and at most 250 ps inside a bank. The farthest top sinks, about 570 um from the corner, take about 350 ps and are balanced to the banks' registers. Skew stays within 100 ps over every register of the flat design. The SRAMs hang on the register tree.
+
+Power grid
+----------
+
+The bank grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. The top adds M7 straps over the whole die, joined to the banks' M6 pins. The feed points are the die's upper grid landing on the M7 straps at its own pitch. Static drop stays within 3% per rail: 1% inside a bank and 2% at the top.
+
+Scan and clock gating
+---------------------
+
+Every flop but the synchronizers is a scan flop. Each bank has four chains and the top three for its own ``clk`` flops and one for the ``apb_clk`` flops: 20 chains, none over 1,000 flops, none mixing clocks, none ending on a synchronizer's first stage. Top chain ``4b+c`` is bank ``b``'s chain ``c`` (16 to 18 are the top's ``clk`` chains and 19 the APB chain). Chains are stitched by placement. Clock gates are ICG cells behind ``ksf_clock_gate``, with the test enable on ``scan_en``, on every queue and buffer entry.
