@@ -1,0 +1,45 @@
+# libraries
+set macro_masters {fakeram_256x128 fakeregfile_32x46}
+set blocks {ksf_bank}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+
+# floorplan
+set die_width 415.0
+set die_height 155.52
+set north_margin 1.35
+set west_margin 2.16
+set bank_channel 8.0
+# the south rail and its via stacks keep clear of the pins
+set south_margin 0.54
+set macro_halo 2.0
+set row_min_width 14.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+set pin_layers {M3 M5 M4 M6}
+set south_pin_layers {M3 M5}
+set side_pin_layers {M4 M6}
+set clock_pin_layer M5
+set clock_pin_x 4.0
+
+# pins by edge
+set west_ports {scan_en scan_mode scan_in* scan_out* apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+set south_ports {rst_n req0_valid req0_data* req0_ready rsp0_valid rsp0_data* rsp0_ready req1_valid req1_data* req1_ready rsp1_valid rsp1_data* rsp1_ready}
+set east_ports {bi_valid bi_data* bi_credit bi_link_up}
+
+# scan; the synchronizers' flops stay plain
+set scan_chains {16 clk 17 clk 18 clk 19 apb_clk}
+set scan_exclude {*sync.stage1* *sync.stage2*}
+set scan_max_length 1000
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustment 0.25
+set supply_pin_layer M7
+
+# clock tree
+# no skew on purpose, so that repair keeps the balanced tree
+set clock_max_skew 0
+
+# placement
+set place_density 0.60

@@ -1,0 +1,44 @@
+# libraries
+set macro_masters {fakeram_256x64 fakeram7_256x32}
+set blocks {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
+
+# floorplan
+set start_utilization 0.54
+# 482 rows hold the three SRAMs of the east column, 126.24 um, below the north edge
+set core_rows 482
+# the south rail and its via stacks keep clear of the pins
+set south_margin 0.54
+set macro_halo 2.0
+set macro_stack_gap 0.12
+set row_min_width 14.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+set pin_layers {M3 M5}
+set clock_pin_layer M5
+
+# pins along the south edge, west to east, as shares of the width
+set pin_groups {
+  {0.02 0.46 {scan_en scan_in* scan_out* rst bank_id* lane0_valid lane0_data* lane1_valid lane1_data* lane_free*}}
+  {0.54 0.76 {move_mask* move_in_valid move_in_data* move_in_free* move_out_valid move_out_data* move_out_ready walk_read_done move_pending init_done}}
+  {0.76 0.86 {rsp_valid rsp_data*}}
+  {0.86 0.98 {vic_req_valid vic_req_data* vic_req_ready vic_rsp_valid vic_rsp_data* spill_done_valid spill_done_tag*}}
+}
+
+# scan
+set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_exclude {}
+set scan_max_length 1000
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set route_adjustment 0.25
+set supply_pin_layer M6
+
+# clock tree
+# no skew on purpose, so that repair keeps the balanced tree
+set clock_max_skew 0
+
+# placement
+set place_density 0.65

@@ -1,0 +1,37 @@
+source flow/load.tcl
+read_db $results/grid.odb
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+# second placement with the chains
+global_placement -incremental -timing_driven -density $place_density
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# constraint gaps stop the flow
+check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay > $results/place_constraints.txt
+set channel [open $results/place_constraints.txt]
+set gaps [read $channel]
+close $channel
+if {[string match "*Warning*" $gaps]} { error "place: constraint gaps, see $results/place_constraints.txt" }
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/place_paths.txt
+
+write_db $results/place.odb
+write_def $results/place.def
+write_verilog $results/place.v
