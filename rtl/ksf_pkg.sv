@@ -122,4 +122,96 @@ package ksf_pkg;
     return addr_bit ^ (^(tag & mask));
   endfunction
 
+  typedef struct packed {
+    logic [4:0]  reserved;
+    logic        mask_select;
+    logic [2:0]  spill_tag;
+    logic        way;
+    entry_t      entry;
+    logic [7:0]  set;
+    logic [1:0]  kind;
+  } vic_req_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [1:0]  valid_after;
+    entry_t      old_entry;
+    logic        way;
+    logic        hit;
+  } vic_rsp_t;
+
+  typedef struct packed {
+    logic [2:0]  spill_tag;
+    logic [1:0]  bank;
+    logic [1:0]  state;
+    logic [7:0]  presence;
+    logic [30:0] addr;
+  } biq_word_t;
+
+  typedef struct packed {
+    logic [1:0]  status;
+    logic [11:0] txid;
+    logic [2:0]  src;
+    logic [2:0]  op;
+    logic [30:0] addr;
+  } port_req_t;
+
+  // bank operation classes
+  localparam logic [2:0] BANK_REQUEST = 3'd0;
+  localparam logic [2:0] BANK_REREAD  = 3'd1;
+  localparam logic [2:0] BANK_PASS    = 3'd2;
+  localparam logic [2:0] BANK_WALK    = 3'd3;
+  localparam logic [2:0] BANK_MOVE    = 3'd4;
+
+  // operation carried down the bank pipeline
+  typedef struct packed {
+    logic [2:0] cls;
+    logic [2:0] flight;
+    entry_t     move_entry;
+    lane_t      lane;
+  } bank_op_t;
+
+  // lane word with its class decoded on arrival
+  typedef struct packed {
+    logic       allocating;
+    logic [2:0] cls;
+    lane_t      lane;
+  } bank_lane_t;
+
+  function automatic bank_lane_t classify_lane(input lane_t lane);
+    bank_lane_t word;
+    word.lane = lane;
+    word.cls = (lane.status != STATUS_OK) ? BANK_PASS : (lane.kind ? BANK_WALK : BANK_REQUEST);
+    word.allocating = word.cls == BANK_REQUEST && allocates(lane.op);
+    return word;
+  endfunction
+
+  // way named by the tree pseudo-LRU (bit 0 root, bits 2:1 halves, bits 6:3 pairs)
+  function automatic logic [2:0] plru_victim(input logic [6:0] plru);
+    logic half;
+    logic quarter;
+    logic leaf;
+    half = plru[0];
+    quarter = half ? plru[2] : plru[1];
+    leaf = plru[3 + {half, quarter}];
+    return {half, quarter, leaf};
+  endfunction
+
+  // point every node on the way's path away from it
+  function automatic logic [6:0] plru_touch(input logic [6:0] plru, input logic [2:0] way);
+    logic [6:0] next_plru;
+    next_plru = plru;
+    next_plru[0] = ~way[2];
+    next_plru[1 + way[2]] = ~way[1];
+    next_plru[3 + way[2:1]] = ~way[0];
+    return next_plru;
+  endfunction
+
+  function automatic repl_t seal_repl(input repl_t repl);
+    repl_t sealed;
+    sealed = repl;
+    sealed.parity = ^repl[30:0];
+    return sealed;
+  endfunction
+
 endpackage
