@@ -1,0 +1,1345 @@
+`timescale 1ns/1ps
+
+module kestrel_sf_tb;
+  import ksf_ref_model_pkg::*;
+
+  localparam bit [2:0] LOOKUP = 3'd0;
+  localparam bit [2:0] READ_SHARED = 3'd1;
+  localparam bit [2:0] READ_EXCL = 3'd2;
+  localparam bit [2:0] RELEASE = 3'd3;
+  localparam bit [31:0] ID_VALUE = 32'h4B534601;
+
+  typedef enum int {GEN_NONE, GEN_UNIFORM, GEN_POOL} generator_t;
+
+  typedef struct {
+    bit [63:0] word;
+    longint not_before;
+    int tag;
+  } stimulus_t;
+
+  typedef struct {
+    longint edge_number;
+    bit [55:0] word;
+  } bi_record_t;
+
+  real period_ns = 1.25;
+  string test_name = "workload";
+  int seed = 1;
+
+  // dut ports
+  logic clk = 0;
+  logic rst_n = 0;
+  logic [1:0] req_valid = 0;
+  logic [1:0] req_ready;
+  logic [63:0] req_data [2];
+  logic [1:0] rsp_valid;
+  logic [1:0] rsp_ready = 0;
+  logic [47:0] rsp_data [2];
+  logic bi_valid;
+  logic [55:0] bi_data;
+  logic bi_credit = 0;
+  logic bi_link_up;
+  logic apb_clk = 0;
+  logic apb_rst_n = 0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [11:0] apb_paddr = 0;
+  logic [31:0] apb_pwdata = 0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [19:0] scan_out;
+
+  kestrel_sf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req0_valid(req_valid[0]),
+    .req0_ready(req_ready[0]),
+    .req0_data(req_data[0]),
+    .req1_valid(req_valid[1]),
+    .req1_ready(req_ready[1]),
+    .req1_data(req_data[1]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_ready(rsp_ready[0]),
+    .rsp0_data(rsp_data[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_ready(rsp_ready[1]),
+    .rsp1_data(rsp_data[1]),
+    .bi_valid(bi_valid),
+    .bi_data(bi_data),
+    .bi_credit(bi_credit),
+    .bi_link_up(bi_link_up),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  ksf_ref_model model;
+
+  // bench state
+  longint cycle = 0;
+  longint apb_cycle = 0;
+  stimulus_t stimulus [2][$];
+  stimulus_t current [2];
+  bit [1:0] fired = 0;
+  bit [11:0] next_txid [2];
+  int next_tag = 1;
+  int tag_of_txid [2][bit [11:0]];
+  longint accept_edge [int];
+  longint response_edge [int];
+  bit [47:0] response_word [int];
+  int rsp_ready_pct [2];
+  bit rsp_hold = 0;
+
+  generator_t generator = GEN_NONE;
+  bit [30:0] pool [$];
+  int bad_pct = 0;
+  int alloc_pct = 34;
+  int gap_pct = 0;
+  int set_limit = 0;
+
+  // die-to-die layer
+  bit credit_enable = 1;
+  bit credit_while_down = 0;
+  int hold_min = 2;
+  int hold_max = 6;
+  int granted_unused = 0;
+  longint entry_release [$];
+  int link_up_count = 0;
+  bi_record_t bi_log [$];
+  longint last_bi_edge = 0;
+
+  // core reset episode
+  longint core_fall_edge = 1;
+  longint core_rise_edge = -1;
+  bit core_episode = 1;
+  bit core_model_cleared = 0;
+  bit core_reset_acted = 0;
+  longint first_ready_edge = -1;
+  int first_ready_accepts = 0;
+  longint link_up_edge = -1;
+
+  // apb reset episode
+  longint apb_fall_edge = 1;
+  longint apb_rise_edge = -1;
+  bit apb_episode = 1;
+  bit apb_reset_acted = 0;
+  time apb_last_end = 0;
+
+  // figures
+  int max_outstanding [2];
+  bit [1:0] stalled = 0;
+  bit [47:0] stalled_data [2];
+  int bank_hit_worst = 0;
+  int victim_hit_worst = 0;
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL: %s (edge %0d, %s)", message, cycle, test_name);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // request words
+  function automatic bit [63:0] request_word(bit [30:0] addr, bit [2:0] op, bit [2:0] src,
+                                             bit [11:0] txid, bit bad_parity);
+    bit [63:0] w;
+    w[30:0] = addr;
+    w[33:31] = op;
+    w[36:34] = src;
+    w[48:37] = txid;
+    w[62:49] = 14'($urandom());
+    w[63] = ^w[62:0];
+    if (bad_parity) w[63] = !w[63];
+    return w;
+  endfunction
+
+  function automatic bit [11:0] take_txid(int port);
+    bit [11:0] t;
+    do begin
+      t = next_txid[port];
+      next_txid[port] = next_txid[port] + 1;
+    end while (model.txid_busy(port, t));
+    return t;
+  endfunction
+
+  function automatic int send(int port, bit [30:0] addr, bit [2:0] op, bit [2:0] src,
+                              longint not_before = 0, bit bad_parity = 0);
+    stimulus_t s;
+    s.word = request_word(addr, op, src, take_txid(port), bad_parity);
+    s.not_before = not_before;
+    s.tag = next_tag++;
+    stimulus[port].push_back(s);
+    return s.tag;
+  endfunction
+
+  function automatic bit [2:0] random_op();
+    int r = $urandom_range(99);
+    if (r < alloc_pct * 3 / 5) return READ_SHARED;
+    if (r < alloc_pct) return READ_EXCL;
+    if (r < alloc_pct + 8) return RELEASE;
+    return LOOKUP;
+  endfunction
+
+  function automatic bit generate_request(int port, output stimulus_t s);
+    bit [30:0] addr;
+    bit [2:0] op;
+    bit bad = 0;
+    if (generator == GEN_NONE) return 0;
+    if (gap_pct > 0 && $urandom_range(99) < gap_pct) return 0;
+    if (generator == GEN_UNIFORM) begin
+      addr = 31'($urandom());
+      if (set_limit > 0) addr = line_in(addr[9:8], 8'($urandom_range(set_limit - 1)), addr[30:10]);
+    end
+    else addr = pool[$urandom_range(pool.size() - 1)];
+    op = random_op();
+    if (bad_pct > 0 && $urandom_range(99) < bad_pct) begin
+      if ($urandom_range(1)) bad = 1;
+      else op = 3'($urandom_range(7, 4));
+    end
+    s.word = request_word(addr, op, 3'($urandom()), take_txid(port), bad);
+    s.not_before = 0;
+    s.tag = 0;
+    return 1;
+  endfunction
+
+  // edge events: link words first, then responses, then requests
+  task automatic sample_edge();
+    longint e = cycle + 1;
+    bit in_reset_window = core_episode && cycle >= core_fall_edge + 1 &&
+                          (core_rise_edge < 0 || cycle < core_rise_edge);
+
+    if (core_episode && cycle >= core_fall_edge + 1) begin
+      if (!core_model_cleared) begin
+        model.core_reset();
+        tag_of_txid[0].delete();
+        tag_of_txid[1].delete();
+        core_model_cleared = 1;
+        core_reset_acted = 1;
+      end
+      if (in_reset_window && (req_ready != 0 || rsp_valid != 0 || bi_valid || bi_link_up))
+        fail($sformatf("outputs high during core reset: ready %b valid %b bi %b link %b",
+                       req_ready, rsp_valid, bi_valid, bi_link_up));
+    end
+
+    if (core_reset_acted && $isunknown({req_ready, rsp_valid, bi_valid, bi_link_up}))
+      fail("unknown control output after core reset");
+    if (core_reset_acted && bi_valid && $isunknown(bi_data)) fail("unknown bi_data");
+    for (int p = 0; p < 2; p++)
+      if (core_reset_acted && rsp_valid[p] && $isunknown(rsp_data[p])) fail("unknown response data");
+    if (core_reset_acted && req_ready != 0 && !bi_link_up) fail("request ready while bi_link_up is low");
+
+    // recovery after release
+    if (core_episode && core_rise_edge >= 0) begin
+      if (bi_link_up && link_up_edge < 0) link_up_edge = cycle;
+      if (link_up_edge < 0 && cycle > core_rise_edge + 10)
+        fail("bi_link_up did not rise within eight edges of the core leaving reset");
+      if (req_ready != 0 && first_ready_edge < 0) first_ready_edge = e;
+      if (req_ready == 2'b11) core_episode = 0;
+      else if (cycle > core_rise_edge + 4 + 260 + 4)
+        fail("request ready did not rise after the array clear");
+    end
+
+    // link
+    if (!bi_link_up) begin
+      granted_unused = 0;
+      link_up_count = 0;
+    end else if (link_up_count < 1000) link_up_count++;
+    if (bi_valid) begin
+      bi_record_t r;
+      if (!bi_link_up) fail("back-invalidation word while bi_link_up is low");
+      if (granted_unused <= 0) fail("back-invalidation word sent without a credit");
+      granted_unused--;
+      entry_release.push_back(e + $urandom_range(hold_max, hold_min));
+      r.edge_number = e;
+      r.word = bi_data;
+      last_bi_edge = e;
+      bi_log.push_back(r);
+      model.back_invalidation(bi_data, e);
+    end
+    if (bi_credit && bi_link_up && link_up_count >= 2) granted_unused++;
+
+    // responses
+    for (int p = 0; p < 2; p++) begin
+      if (stalled[p] && !in_reset_window && !(core_episode && cycle >= core_fall_edge) &&
+          (!rsp_valid[p] || rsp_data[p] != stalled_data[p]))
+        fail($sformatf("port %0d response valid or data changed before its handshake", p));
+      if (rsp_valid[p] && rsp_ready[p]) begin
+        bit [11:0] txid = rsp_data[p][11:0];
+        if (tag_of_txid[p].exists(txid)) begin
+          response_edge[tag_of_txid[p][txid]] = e;
+          response_word[tag_of_txid[p][txid]] = rsp_data[p];
+          tag_of_txid[p].delete(txid);
+        end
+        model.response(p[0], rsp_data[p], e);
+      end
+      stalled[p] = rsp_valid[p] && !rsp_ready[p];
+      stalled_data[p] = rsp_data[p];
+    end
+
+    // requests
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] && req_ready[p]) begin
+        if (current[p].tag != 0) begin
+          accept_edge[current[p].tag] = e;
+          tag_of_txid[p][current[p].word[48:37]] = current[p].tag;
+        end
+        model.accept(p[0], current[p].word, e);
+        if (e == first_ready_edge) first_ready_accepts++;
+        fired[p] = 1;
+        if (model.outstanding(p) > max_outstanding[p]) max_outstanding[p] = model.outstanding(p);
+      end
+    end
+
+    if (model.messages.size() > 0) fail(model.messages[0]);
+  endtask
+
+  task automatic drive_next();
+    for (int p = 0; p < 2; p++) begin
+      if (fired[p] || !req_valid[p]) begin
+        stimulus_t s;
+        bit have = 0;
+        fired[p] = 0;
+        if (stimulus[p].size() > 0) begin
+          if (stimulus[p][0].not_before <= cycle + 1) begin
+            s = stimulus[p].pop_front();
+            have = 1;
+          end
+        end else have = generate_request(p, s);
+        if (have) begin
+          current[p] = s;
+          req_data[p] = s.word;
+          req_valid[p] = 1;
+        end else begin
+          req_valid[p] = 0;
+          req_data[p] = 64'($urandom()) << 32 | 64'($urandom());
+        end
+      end
+      rsp_ready[p] = !rsp_hold && ($urandom_range(99) < rsp_ready_pct[p]);
+    end
+
+    while (entry_release.size() > 0 && entry_release[0] <= cycle) void'(entry_release.pop_front());
+    if (bi_link_up && link_up_count >= 2)
+      bi_credit = credit_enable && (32 - entry_release.size() - granted_unused > 0);
+    else bi_credit = !bi_link_up && credit_while_down && $urandom_range(1);
+  endtask
+
+  initial begin : core_clock
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  initial begin : core_loop
+    forever begin
+      @(posedge clk);
+      cycle++;
+      #(period_ns * 0.2);
+      drive_next();
+      @(negedge clk);
+      sample_edge();
+    end
+  end
+
+  initial begin : apb_clock
+    #3.1;
+    forever begin
+      #5.0;
+      apb_clk = !apb_clk;
+    end
+  end
+
+  // apb reset and pready rules
+  initial begin : apb_monitor
+    forever begin
+      @(posedge apb_clk);
+      apb_cycle++;
+      @(negedge apb_clk);
+      if (apb_episode && apb_cycle >= apb_fall_edge + 1) begin
+        apb_reset_acted = 1;
+        if (apb_rise_edge < 0 || apb_cycle < apb_rise_edge + 1) begin
+          if (apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
+        end else begin
+          apb_episode = 0;
+        end
+      end
+      if (apb_reset_acted && !apb_episode && apb_pready !== 1'b1)
+        fail("apb_pready low outside APB reset");
+      if (apb_reset_acted && $isunknown({apb_pready, apb_pslverr})) fail("unknown APB output");
+    end
+  end
+
+  // apb master
+  task automatic apb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata,
+                              output bit error, output bit waited);
+    if ($time != apb_last_end) begin
+      @(posedge apb_clk);
+      #1;
+    end
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #1;
+    apb_penable = 1;
+    waited = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_pready === 1'b1) break;
+      waited = 1;
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(posedge apb_clk);
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_last_end = $time;
+    if (!waited && (write || error) && rdata !== 0)
+      fail($sformatf("apb_prdata %08x on a write or error at %03x", rdata, addr));
+  endtask
+
+  task automatic apb_read(bit [11:0] addr, output bit [31:0] data, input bit expect_error = 0);
+    bit error;
+    bit waited;
+    apb_transfer(0, addr, 0, data, error, waited);
+    if (error != expect_error) fail($sformatf("apb read %03x: pslverr %0d", addr, error));
+  endtask
+
+  task automatic apb_write(bit [11:0] addr, bit [31:0] data, input bit expect_error = 0);
+    bit [31:0] rdata;
+    bit error;
+    bit waited;
+    apb_transfer(1, addr, data, rdata, error, waited);
+    if (error != expect_error) fail($sformatf("apb write %03x: pslverr %0d", addr, error));
+  endtask
+
+  task automatic apb_expect(bit [11:0] addr, bit [31:0] value, bit [31:0] mask = 32'hffffffff);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("apb %03x reads %08x, expected %08x under %08x", addr, data, value, mask));
+  endtask
+
+  task automatic apb_wait(int n);
+    repeat (n) @(posedge apb_clk);
+    #1;
+  endtask
+
+  // commit and wait for the core
+  task automatic commit_masks(bit [20:0] staged [10], output bit refused);
+    bit [31:0] status;
+    int polls = 0;
+    for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(staged[i]));
+    apb_write(12'h004, 1);
+    do begin
+      apb_read(12'h008, status);
+      if (++polls > 200) fail("commit_busy did not fall");
+    end while (status[2]);
+    apb_wait(20);
+    apb_read(12'h008, status);
+    refused = status[3];
+  endtask
+
+  task automatic wait_walk_done(int limit_apb_cycles);
+    bit [31:0] status;
+    int last_set = -1;
+    longint start = apb_cycle;
+    forever begin
+      apb_read(12'h008, status);
+      if (!status[1] && !status[2]) break;
+      if (status[1]) begin
+        if (int'(status[16:8]) < last_set) fail("walk_set went backwards");
+        last_set = int'(status[16:8]);
+      end
+      if (apb_cycle - start > limit_apb_cycles) fail("walk did not finish");
+    end
+    apb_wait(20);
+    apb_expect(12'h008, 32'd256 << 8, 32'h0001_ff06);
+  endtask
+
+  // waits
+  task automatic tick(int n = 1);
+    repeat (n) @(posedge clk);
+    #(period_ns * 0.3);
+  endtask
+
+  function automatic bit bench_idle();
+    return stimulus[0].size() == 0 && stimulus[1].size() == 0 && req_valid == 0 &&
+           model.open_requests() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit = 20000);
+    longint start = cycle;
+    generator = GEN_NONE;
+    do begin
+      tick();
+      if (cycle - start > limit)
+        fail($sformatf("no progress: %0d requests open, %0d queued", model.open_requests(),
+                       stimulus[0].size() + stimulus[1].size()));
+    end while (!bench_idle() || (credit_enable && (cycle - last_bi_edge < 64 || cycle - start < 64)));
+    tick(4);
+  endtask
+
+  task automatic wait_response(int tag, int limit = 2000);
+    longint start = cycle;
+    while (!response_edge.exists(tag)) begin
+      tick();
+      if (cycle - start > limit) fail($sformatf("no response for request %0d", tag));
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    longint start = cycle;
+    while (req_ready != 2'b11 || core_episode) begin
+      tick();
+      if (cycle - start > limit) fail("slice did not become ready");
+    end
+  endtask
+
+  // core reset of low_cycles periods, falling at the given fraction of a cycle
+  task automatic core_reset(int low_cycles = 16, real phase = 0.5);
+    @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 0;
+    core_fall_edge = cycle + 1;
+    core_rise_edge = -1;
+    core_episode = 1;
+    core_model_cleared = 0;
+    link_up_edge = -1;
+    first_ready_edge = -1;
+    first_ready_accepts = 0;
+    repeat (low_cycles) @(posedge clk);
+    #(period_ns * phase);
+    rst_n = 1;
+    core_rise_edge = cycle + 1;
+  endtask
+
+  task automatic apb_reset(int low_cycles = 4, real phase = 0.5);
+    @(posedge apb_clk);
+    #(10.0 * phase);
+    apb_rst_n = 0;
+    apb_fall_edge = apb_cycle + 1;
+    apb_rise_edge = -1;
+    apb_episode = 1;
+    repeat (low_cycles) @(posedge apb_clk);
+    #(10.0 * phase);
+    apb_rst_n = 1;
+    apb_rise_edge = apb_cycle + 1;
+  endtask
+
+  task automatic wait_apb_ready();
+    int n = 0;
+    while (apb_episode) begin
+      @(posedge apb_clk);
+      if (++n > 50) fail("apb_pready did not rise");
+    end
+    #1;
+  endtask
+
+  // addresses
+  function automatic bit [30:0] line_in(bit [1:0] bank, bit [7:0] set, bit [20:0] tag);
+    return ksf_ref_model::address_for(tag, bank, set, model.masks);
+  endfunction
+
+  function automatic bit [20:0] fresh_tag(bit [20:0] fixed_mask = 0, bit [20:0] fixed_value = 0);
+    return (21'($urandom()) & ~fixed_mask) | (fixed_value & fixed_mask);
+  endfunction
+
+  // allocate count lines in one bank and set, one request at a time per line
+  task automatic fill_set(bit [1:0] bank, bit [7:0] set, int count, ref bit [30:0] lines [$],
+                          input bit [20:0] fixed_mask = 0, input bit [20:0] fixed_value = 0);
+    for (int i = 0; i < count; i++) begin
+      bit [30:0] a;
+      int t;
+      a = line_in(bank, set, fresh_tag(fixed_mask, fixed_value));
+      lines.push_back(a);
+      t = send(i % 2, a, (i % 3 == 0) ? READ_EXCL : READ_SHARED, 3'(i));
+      if (i % 3 == 1) void'(send(i % 2, a, READ_SHARED, 3'(i + 3)));
+      wait_response(t);
+    end
+    wait_quiet();
+  endtask
+
+  // lines of the list that answer a lookup from a victim way
+  task automatic find_victims(bit [30:0] lines [$], ref bit [30:0] victims [$]);
+    int tags [$];
+    victims.delete();
+    foreach (lines[i]) tags.push_back(send(i % 2, lines[i], LOOKUP, 3'(i)));
+    wait_quiet();
+    foreach (tags[i]) if (response_word[tags[i]][23]) victims.push_back(lines[i]);
+  endtask
+
+  task automatic sweep_tracked();
+    bit [30:0] lines [$];
+    model.tracked_lines(lines);
+    foreach (lines[i]) begin
+      void'(send(i % 2, lines[i], LOOKUP, 3'($urandom())));
+      if (i % 64 == 63) wait_quiet();
+    end
+    wait_quiet();
+    $display("swept %0d tracked lines", lines.size());
+  endtask
+
+  function automatic int count_bi(longint since, bit [30:0] lines [$]);
+    int n = 0;
+    foreach (bi_log[i])
+      if (bi_log[i].edge_number >= since)
+        foreach (lines[j]) if (bi_log[i].word[30:0] == lines[j]) n++;
+    return n;
+  endfunction
+
+  function automatic longint bi_edge_of(bit [30:0] addr, longint since);
+    foreach (bi_log[i]) if (bi_log[i].edge_number >= since && bi_log[i].word[30:0] == addr)
+      return bi_log[i].edge_number;
+    return -1;
+  endfunction
+
+  task automatic start_up(int core_low = 24, int apb_low = 6);
+    fork
+      begin
+        repeat (core_low) @(posedge clk);
+        #(period_ns * 0.45);
+        rst_n = 1;
+        core_rise_edge = cycle + 1;
+      end
+      begin
+        repeat (apb_low) @(posedge apb_clk);
+        #4.0;
+        apb_rst_n = 1;
+        apb_rise_edge = apb_cycle + 1;
+      end
+    join
+    wait_ready();
+    wait_apb_ready();
+  endtask
+
+  // latency of one uncontended request
+  task automatic measure(int port, bit [30:0] addr, bit [2:0] op, bit expect_victim, ref int worst);
+    int t;
+    int latency;
+    tick(8);
+    t = send(port, addr, op, 3'($urandom()));
+    wait_response(t);
+    latency = int'(response_edge[t] - accept_edge[t]);
+    if (!response_word[t][22]) fail($sformatf("latency probe %08x missed", addr));
+    if (response_word[t][23] != expect_victim)
+      fail($sformatf("latency probe %08x: victim %0d", addr, response_word[t][23]));
+    if (latency > worst) worst = latency;
+    wait_quiet();
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    longint warm_start;
+    longint window = 10000;
+    longint accepted;
+    real busy [2];
+    rsp_ready_pct = '{100, 100};
+    start_up();
+    generator = GEN_UNIFORM;
+    alloc_pct = 36;
+    warm_start = cycle;
+    while (model.groups_spilled < 1024 && cycle - warm_start < 40000) tick(100);
+    $display("warm-up %0d cycles, %0d of 1024 sets spilled", cycle - warm_start, model.groups_spilled);
+    if (model.groups_spilled < 1024) fail("warm-up ended before every set spilled");
+    model.clear_statistics();
+    max_outstanding = '{0, 0};
+    tick(int'(window));
+    accepted = model.accepted[0] + model.accepted[1];
+    // each back-invalidation stands for a spill, a read and a write of the victim row, and each
+    // victim hit for one lookup read and its write; spills into an empty way and partial-tag
+    // misses are not visible and are left out
+    for (int v = 0; v < 2; v++) busy[v] = 100.0 * 2.0 * real'(model.victim_accesses[v]) / real'(window);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(accepted) / real'(window));
+    $display("FIGURE victim_port_busy_pct %0.1f", busy[0] > busy[1] ? busy[0] : busy[1]);
+    $display("FIGURE max_outstanding_port0 %0d", max_outstanding[0]);
+    $display("FIGURE max_outstanding_port1 %0d", max_outstanding[1]);
+    $display("FIGURE back_invalidations_per_cycle %0.3f", real'(model.back_invalidations) / real'(window));
+    $display("FIGURE cycles %0d", cycle);
+    wait_quiet();
+  endtask
+
+  task automatic latency_probes(bit [7:0] first_set);
+    for (int b = 0; b < 4; b++) begin
+      bit [30:0] lines [$];
+      bit [30:0] victims [$];
+      bit [30:0] extra [$];
+      bit [7:0] set = first_set + 8'(b * 37);
+      fill_set(2'(b), set, 8, lines);
+      measure(b % 2, lines[3], LOOKUP, 0, bank_hit_worst);
+      measure(1 - b % 2, lines[5], READ_SHARED, 0, bank_hit_worst);
+      fill_set(2'(b), set, 1, extra);
+      lines.push_back(extra[0]);
+      find_victims(lines, victims);
+      if (victims.size() != 1) fail($sformatf("bank %0d set %0d: %0d victim lines after one spill", b, set,
+                                             victims.size()));
+      measure(b % 2, victims[0], LOOKUP, 1, victim_hit_worst);
+      measure(1 - b % 2, victims[0], READ_SHARED, 1, victim_hit_worst);
+      measure(b % 2, extra[0], LOOKUP, 0, bank_hit_worst);
+    end
+  endtask
+
+  task automatic test_latency();
+    bit [20:0] masks [10];
+    bit refused;
+    bit [30:0] lines [$];
+    bit [30:0] victims [$];
+    longint since;
+    rsp_ready_pct = '{100, 100};
+    start_up();
+    latency_probes(8'd3);
+
+    // hash with committed masks, taken at once after a core reset
+    core_reset(16, 0.4);
+    foreach (masks[i]) masks[i] = 21'($urandom());
+    fork
+      commit_masks(masks, refused);
+      wait_ready();
+    join
+    if (refused) fail("commit before any request was refused");
+    for (int i = 0; i < 10; i++) apb_expect(12'h040 + 12'(4 * i), 32'(masks[i]));
+    model.set_masks(masks);
+    latency_probes(8'd200);
+    since = cycle;
+    fill_set(2'd2, 8'd77, 11, lines);
+    tick(100);
+    if (count_bi(since, lines) != 1) fail($sformatf("11 lines in one set gave %0d back-invalidations",
+                                                   count_bi(since, lines)));
+    sweep_tracked();
+    $display("FIGURE bank_hit_cycles %0d", bank_hit_worst);
+    $display("FIGURE victim_hit_cycles %0d", victim_hit_worst);
+    if (bank_hit_worst > 10) fail("main-way hit latency above ten edges");
+    if (victim_hit_worst > 14) fail("victim-way hit latency above fourteen edges");
+  endtask
+
+  task automatic check_registers();
+    bit [31:0] data;
+    apb_expect(12'h000, ID_VALUE);
+    apb_expect(12'h004, 0);
+    apb_expect(12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff07);
+    apb_read(12'h002, data, 1);
+    apb_write(12'h011, 32'h5, 1);
+    apb_write(12'h000, 32'h1, 1);
+    apb_write(12'h00C, 32'h1, 1);
+    apb_write(12'h044, 32'h1, 1);
+    apb_read(12'h100, data, 1);
+    apb_read(12'h068, data, 1);
+    apb_read(12'h038, data, 1);
+    for (int i = 0; i < 10; i++) begin
+      bit [31:0] v = $urandom();
+      apb_write(12'h010 + 12'(4 * i), v);
+      apb_expect(12'h010 + 12'(4 * i), v & 32'h1f_ffff);
+    end
+  endtask
+
+  task automatic test_random();
+    bit [20:0] masks [10];
+    bit [31:0] data;
+    bit refused;
+    rsp_ready_pct = '{70, 85};
+    start_up();
+    check_registers();
+    for (int i = 0; i < 10; i++) masks[i] = 0;
+    masks[0] = 21'($urandom());
+    masks[8] = 21'($urandom());
+    apb_expect(12'h00C, 0);
+
+    // a pool of lines over few sets, so that hits, spills and evictions are common
+    for (int i = 0; i < 600; i++)
+      pool.push_back(line_in(2'($urandom()), 8'($urandom_range(11)), fresh_tag()));
+    generator = GEN_POOL;
+    bad_pct = 3;
+    gap_pct = 10;
+    alloc_pct = 45;
+    hold_min = 1;
+    hold_max = 40;
+    tick(3000);
+
+    // long response stall
+    rsp_hold = 1;
+    tick(300);
+    $display("outstanding after stall %0d %0d", model.outstanding(0), model.outstanding(1));
+    rsp_hold = 0;
+    tick(2000);
+    rsp_ready_pct = '{30, 100};
+    tick(2000);
+    wait_quiet();
+    sweep_tracked();
+    apb_wait(20);
+    apb_expect(12'h00C, 32'(model.parity_requests));
+
+    // refused commit: set masks differ after traffic
+    commit_masks(masks, refused);
+    if (!refused) fail("commit with changed set masks was not refused");
+    apb_expect(12'h040, 0);
+    apb_expect(12'h060, 0);
+    apb_write(12'h008, 32'h8);
+    apb_wait(20);
+    apb_expect(12'h008, 0, 32'h8);
+
+    // writes while commit_busy
+    apb_write(12'h004, 1);
+    apb_write(12'h014, 32'h1, 1);
+    apb_wait(30);
+    apb_read(12'h008, data);
+    if (data[2]) fail("commit_busy stuck");
+    $display("FIGURE max_outstanding_port0 %0d", max_outstanding[0]);
+    $display("FIGURE max_outstanding_port1 %0d", max_outstanding[1]);
+  endtask
+
+  task automatic test_walk();
+    bit [20:0] masks [10];
+    bit [30:0] moved_full [$];
+    bit [30:0] staying_full [$];
+    bit [30:0] victim_movers [$];
+    bit [30:0] arriving [$];
+    bit [30:0] victims [$];
+    bit [31:0] data;
+    rsp_ready_pct = '{90, 90};
+    start_up();
+
+    // set 40: bank 0 full of lines that move to bank 1, bank 1 full of lines that stay
+    fill_set(2'd0, 8'd40, 10, moved_full, 21'h100000, 21'h100000);
+    fill_set(2'd1, 8'd40, 10, staying_full, 21'h100000, 21'h000000);
+
+    // set 41: bank 1 holds movers in its victim ways while bank 0 sends more
+    fill_set(2'd1, 8'd41, 8, victim_movers, 21'h100000, 21'h100000);
+    fill_set(2'd1, 8'd41, 2, victim_movers, 21'h100000, 21'h000000);
+    find_victims(victim_movers, victims);
+    foreach (victims[i]) if (!victims[i][30]) fail("set 41 victim way does not hold a moving line");
+    fill_set(2'd0, 8'd41, 10, arriving, 21'h100000, 21'h100000);
+
+    // background lines over many sets
+    for (int i = 0; i < 500; i++) begin
+      bit [30:0] a = line_in(2'($urandom()), 8'($urandom_range(60, 20)), fresh_tag());
+      pool.push_back(a);
+      void'(send(i % 2, a, READ_SHARED, 3'($urandom())));
+    end
+    wait_quiet();
+    foreach (moved_full[i]) pool.push_back(moved_full[i]);
+    foreach (arriving[i]) pool.push_back(arriving[i]);
+
+    // commit new bank masks under traffic
+    for (int i = 0; i < 10; i++) masks[i] = 0;
+    masks[8] = 21'h100000;
+    masks[9] = 21'h000400;
+    generator = GEN_POOL;
+    alloc_pct = 30;
+    gap_pct = 30;
+    model.start_walk(masks[8], masks[9]);
+    for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
+    apb_write(12'h004, 1);
+    apb_wait(40);
+    apb_read(12'h008, data);
+    if (data[1]) begin
+      // a second commit while the walk runs is refused
+      apb_write(12'h004, 1);
+      apb_wait(40);
+      apb_expect(12'h008, 32'h8, 32'h8);
+      apb_write(12'h008, 32'h8);
+    end
+    wait_walk_done(4000);
+    model.end_walk();
+    apb_expect(12'h060, 32'(masks[8]));
+    apb_expect(12'h064, 32'(masks[9]));
+    tick(500);
+    wait_quiet();
+    sweep_tracked();
+
+    // walk back, with both ports busy
+    generator = GEN_POOL;
+    gap_pct = 0;
+    model.start_walk(0, 0);
+    for (int i = 8; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 0);
+    apb_write(12'h004, 1);
+    wait_walk_done(4000);
+    model.end_walk();
+    apb_expect(12'h060, 0);
+    tick(200);
+    wait_quiet();
+    sweep_tracked();
+  endtask
+
+  task automatic test_bi_queue();
+    int sent_before;
+    int first_bi;
+    int sent;
+    longint accepted_before;
+    bit [30:0] lines [$];
+    rsp_ready_pct = '{100, 100};
+    start_up();
+
+    // withhold from reset so that the slice holds no credit
+    core_reset(16, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    for (int i = 0; i < 400; i++)
+      pool.push_back(line_in(2'($urandom()), 8'($urandom_range(3)), fresh_tag()));
+    generator = GEN_UNIFORM;
+    set_limit = 4;
+    alloc_pct = 70;
+    first_bi = bi_log.size();
+    tick(3000);
+    accepted_before = model.accepted[0] + model.accepted[1];
+    tick(500);
+    if (bi_log.size() != first_bi) fail("back-invalidation sent without credits");
+    if (model.accepted[0] + model.accepted[1] != accepted_before)
+      $display("slice still accepting with credits withheld (%0d)",
+               model.accepted[0] + model.accepted[1] - accepted_before);
+    generator = GEN_NONE;
+    tick(200);
+    $display("with credits withheld: %0d open, valid %b, accepted %0d", model.open_requests(), req_valid,
+             model.accepted[0] + model.accepted[1]);
+    credit_enable = 1;
+    wait_quiet();
+    if (bi_log.size() - first_bi < 32)
+      fail($sformatf("only %0d back-invalidations after credits returned", bi_log.size() - first_bi));
+    $display("back-invalidations after credits returned: %0d", bi_log.size() - first_bi);
+    sweep_tracked();
+
+    // core reset with words in flight and a slow receiver
+    hold_min = 150;
+    hold_max = 400;
+    generator = GEN_POOL;
+    tick(1500);
+    credit_while_down = 1;
+    core_reset(20, 0.7);
+    wait_ready();
+    $display("receiver entries busy after reset: %0d", entry_release.size());
+    sent_before = bi_log.size();
+    tick(3000);
+    credit_while_down = 0;
+    hold_min = 2;
+    hold_max = 10;
+    tick(1000);
+    sent = bi_log.size() - sent_before;
+    if (sent < 40) fail($sformatf("only %0d back-invalidations after the core reset", sent));
+    wait_quiet();
+    sweep_tracked();
+
+    // same again, reset while the queue is full
+    credit_enable = 0;
+    generator = GEN_POOL;
+    tick(2000);
+    core_reset(16, 0.1);
+    credit_enable = 1;
+    wait_ready();
+    tick(1500);
+    wait_quiet();
+    sweep_tracked();
+  endtask
+
+  // spill over a full set, then requests to the victim lines at an offset after the spill
+  task automatic eviction_trial(bit [1:0] bank, bit [7:0] set, int offset);
+    bit [30:0] lines [$];
+    bit [30:0] victims [$];
+    bit [30:0] both [$];
+    longint base;
+    longint since;
+    int p_tag;
+    int q_tags [2];
+    fill_set(bank, set, 10, lines);
+    find_victims(lines, victims);
+    if (victims.size() != 2) fail($sformatf("bank %0d set %0d: %0d victim lines in a full set", bank, set,
+                                           victims.size()));
+    tick(4);
+    since = cycle;
+    base = cycle + 3;
+    p_tag = send(0, line_in(bank, set, fresh_tag()), READ_SHARED, 3'd6, base);
+    q_tags[0] = send(1, victims[0], READ_EXCL, 3'd7, base + offset);
+    q_tags[1] = send(0, victims[1], READ_EXCL, 3'd5, base + offset);
+    void'(send(1, {victims[0][30:4], 4'(victims[0][3:0] + 1)}, LOOKUP, 3'd1, base + offset + 1));
+    void'(send(0, {victims[1][30:4], 4'(victims[1][3:0] + 2)}, READ_SHARED, 3'd2, base + offset + 1));
+    wait_quiet();
+    if (accept_edge[p_tag] != base) fail("spill request not accepted on time");
+    // a request that finds its line evicted allocates again and may spill over the other victim
+    both = victims;
+    if (count_bi(since, both) < 1) fail($sformatf("offset %0d: no back-invalidation of a victim line", offset));
+    for (int i = 0; i < 2; i++) begin
+      longint bi_at = bi_edge_of(victims[i], since);
+      if (bi_at >= 0 && !response_word[q_tags[i]][22] && response_edge[q_tags[i]] < bi_at)
+        fail("response to the evicted line left before its back-invalidation");
+    end
+  endtask
+
+  task automatic test_eviction_order();
+    bit [30:0] lines [$];
+    bit [30:0] lines1 [$];
+    bit [30:0] victims [$];
+    bit [30:0] pair_line [2];
+    longint since;
+    int mate_tags [2][$];
+    int held_tags [$];
+    int control;
+    int r0 [2];
+    int r1 [2];
+    int evicted;
+    int first_bi;
+    rsp_ready_pct = '{100, 100};
+    start_up();
+
+    // requests to the victim lines at each offset from the spill
+    for (int k = 0; k <= 12; k++) eviction_trial(2'(k % 4), 8'(10 + k), k);
+
+    // two banks of one victim bank spilling into one row, one edge apart and at one edge
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [7:0] set = 8'(100 + variant);
+      int count = variant < 2 ? 10 : 8;
+      bit [1:0] first = variant % 2 ? 2'd2 : 2'd0;
+      longint base;
+      lines.delete();
+      lines1.delete();
+      fill_set(first, set, count, lines);
+      fill_set(first + 1, set, count, lines1);
+      tick(4);
+      since = cycle;
+      base = cycle + 3;
+      lines.push_back(line_in(first, set, fresh_tag()));
+      lines1.push_back(line_in(first + 1, set, fresh_tag()));
+      void'(send(0, lines[lines.size() - 1], READ_EXCL, 3'd3, base));
+      void'(send(1, lines1[lines1.size() - 1], READ_EXCL, 3'd4, base + variant % 2));
+      wait_quiet();
+      tick(50);
+      if (count == 10 && (count_bi(since, lines) != 1 || count_bi(since, lines1) != 1))
+        fail($sformatf("shared victim row: %0d and %0d back-invalidations", count_bi(since, lines),
+                       count_bi(since, lines1)));
+      if (count == 8 && count_bi(since, lines) + count_bi(since, lines1) != 0)
+        fail("spill into an empty victim row evicted a line");
+      foreach (lines1[i]) lines.push_back(lines1[i]);
+      find_victims(lines, victims);
+      if (victims.size() != (count == 10 ? 4 : 2))
+        fail($sformatf("shared victim row holds %0d lines", victims.size()));
+    end
+
+    // sector hold with the link stopped from reset, and same-line order across ports while held
+    core_reset(16, 0.6);
+    credit_enable = 0;
+    wait_ready();
+    lines.delete();
+    fill_set(2'd1, 8'd160, 10, lines);
+    find_victims(lines, victims);
+    if (victims.size() != 2) fail("set 160 does not hold two victim lines");
+    for (int v = 0; v < 2; v++) begin
+      pair_line[v] = {victims[v][30:4], 4'(1 + v)};
+      void'(send(0, pair_line[v], READ_SHARED, 3'd1));
+      void'(send(0, pair_line[v], READ_SHARED, 3'd2));
+    end
+    wait_quiet();
+    since = cycle;
+    first_bi = bi_log.size();
+    void'(send(0, line_in(2'd1, 8'd160, fresh_tag()), READ_SHARED, 3'd0));
+    tick(60);
+    for (int v = 0; v < 2; v++)
+      for (int i = 0; i < 6; i++)
+        mate_tags[v].push_back(send(i % 2, {victims[v][30:4], 4'(3 + 6 * v + i)},
+                                    i % 3 == 0 ? READ_SHARED : LOOKUP, 3'(i)));
+    for (int v = 0; v < 2; v++) begin
+      r0[v] = send(0, pair_line[v], READ_EXCL, 3'd3, cycle + 4 + 2 * v);
+      r1[v] = send(1, pair_line[v], READ_SHARED, 3'd5, cycle + 5 + 2 * v);
+      void'(send(1, line_in(2'd1, pair_line[v][7:0], fresh_tag()), READ_SHARED, 3'd6, cycle + 5 + 2 * v));
+    end
+    control = send(0, line_in(2'd3, 8'd9, fresh_tag()), READ_SHARED, 3'd4, cycle + 12);
+    tick(150);
+    $display("request to another sector %s the stopped link", response_edge.exists(control) ? "passed" : "waited on");
+    if (bi_log.size() != first_bi) fail("back-invalidation without credits");
+    credit_enable = 1;
+    wait_quiet();
+    if (bi_log.size() != first_bi + 1)
+      fail($sformatf("%0d back-invalidations for one eviction", bi_log.size() - first_bi));
+    evicted = bi_log[first_bi].word[30:0] == victims[0] ? 0 : bi_log[first_bi].word[30:0] == victims[1] ? 1 : -1;
+    if (evicted < 0) fail("back-invalidation of a line that was not in a victim way");
+    held_tags = mate_tags[evicted];
+    held_tags.push_back(r0[evicted]);
+    held_tags.push_back(r1[evicted]);
+    foreach (held_tags[i])
+      if (response_edge[held_tags[i]] < bi_log[first_bi].edge_number)
+        fail("request to an evicted sector answered before its back-invalidation left");
+    for (int v = 0; v < 2; v++)
+      if (response_word[r1[v]][19:12] != 8'h08 || response_word[r1[v]][21:20] != 2)
+        fail("port 1 request overtook the held port 0 request to the same line");
+    sweep_tracked();
+  endtask
+
+  task automatic reset_mid_traffic(int low, real phase);
+    bit [30:0] tracked [$];
+    int first;
+    generator = GEN_POOL;
+    tick($urandom_range(300, 100));
+    model.tracked_lines(tracked);
+    fork
+      core_reset(low, phase);
+      begin
+        tick(3);
+        generator = GEN_NONE;
+      end
+    join
+    // first access at the first ready edge, to a line that was held before the reset
+    first = send(0, tracked.size() > 0 ? tracked[0] : pool[0], LOOKUP, 3'd2);
+    void'(send(1, pool[1], READ_SHARED, 3'd3));
+    wait_ready();
+    wait_response(first);
+    if (first_ready_accepts == 0) fail("no request taken at the first ready edge after reset");
+    if (response_word[first][22]) fail("line still held after a core reset");
+    wait_quiet();
+  endtask
+
+  task automatic test_reset_core();
+    bit [20:0] masks [10];
+    bit [31:0] data;
+    rsp_ready_pct = '{80, 80};
+    start_up();
+    for (int i = 0; i < 300; i++) pool.push_back(line_in(2'($urandom()), 8'($urandom_range(7)), fresh_tag()));
+    bad_pct = 5;
+    alloc_pct = 50;
+
+    // mid-traffic, at the minimum length and longer
+    reset_mid_traffic(16, 0.5);
+    reset_mid_traffic(16, 0.05);
+    reset_mid_traffic(40, 0.93);
+    apb_wait(20);
+    apb_expect(12'h00C, 0);
+    apb_expect(12'h008, 1, 1);
+
+    // each cycle of a request transfer and of a stalled response
+    bad_pct = 0;
+    for (int offset = -2; offset <= 4; offset++) begin
+      longint base;
+      tick(10);
+      base = cycle + 4;
+      void'(send(offset % 2 == 0 ? 0 : 1, pool[$urandom_range(pool.size() - 1)], READ_SHARED, 3'd1, base));
+      while (cycle < base + offset - 2) tick();
+      core_reset(16, 0.1 + 0.12 * (offset + 2));
+      wait_ready();
+      wait_quiet();
+    end
+    for (int offset = 0; offset <= 4; offset++) begin
+      longint base;
+      tick(10);
+      rsp_hold = 1;
+      void'(send(0, pool[offset], READ_SHARED, 3'd2));
+      void'(send(1, pool[offset + 8], LOOKUP, 3'd2));
+      tick(20);
+      base = cycle + 2;
+      fork
+        begin
+          while (cycle < base + offset) tick();
+          rsp_hold = 0;
+        end
+        begin
+          while (cycle < base + 2) tick();
+          core_reset(16, 0.35);
+        end
+      join
+      wait_ready();
+      wait_quiet();
+    end
+
+    // walk dropped by a core reset, with the new bank masks kept
+    rsp_ready_pct = '{100, 100};
+    for (int i = 0; i < 200; i++) void'(send(i % 2, pool[i], READ_SHARED, 3'($urandom())));
+    wait_quiet();
+    foreach (masks[i]) masks[i] = 0;
+    masks[9] = 21'h0000ff;
+    model.start_walk(0, masks[9]);
+    for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
+    apb_write(12'h004, 1);
+    apb_wait(3);
+    core_reset(16, 0.2);
+    wait_ready();
+    apb_wait(40);
+    apb_expect(12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff07);
+    apb_expect(12'h064, 32'(masks[9]));
+    model.end_walk();
+
+    // commit pending across a core reset is taken afterwards, with every mask at once
+    foreach (masks[i]) masks[i] = 21'($urandom());
+    for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
+    fork
+      core_reset(240, 0.5);
+      begin
+        apb_wait(3);
+        apb_write(12'h004, 1);
+        apb_wait(5);
+        apb_expect(12'h008, 32'h4, 32'h4);
+      end
+    join
+    wait_ready();
+    apb_wait(40);
+    apb_read(12'h008, data);
+    if (data[2] || data[3]) fail($sformatf("commit across core reset: status %08x", data));
+    for (int i = 0; i < 10; i++) apb_expect(12'h040 + 12'(4 * i), 32'(masks[i]));
+    model.set_masks(masks);
+    begin
+      bit [30:0] lines [$];
+      longint since = cycle;
+      fill_set(2'd3, 8'd5, 11, lines);
+      tick(60);
+      if (count_bi(since, lines) != 1) fail("hash after a commit across reset is wrong");
+    end
+    sweep_tracked();
+  endtask
+
+  task automatic apb_reset_phase(int offset);
+    bit [31:0] data;
+    bit error;
+    bit waited;
+    apb_wait(2);
+    fork
+      begin
+        apb_transfer(offset % 2, 12'h018, 32'h1234, data, error, waited);
+        if (!waited && offset % 2 == 0 && data != 0) fail("staged mask read wrong before reset");
+        if (!waited && offset % 2 == 1) $display("write finished before the APB reset");
+      end
+      begin
+        #(10.0 * (offset * 0.5) + 2.0);
+        apb_reset(4, 0.5);
+      end
+    join
+    wait_apb_ready();
+    apb_expect(12'h018, 0);
+    apb_expect(12'h000, ID_VALUE);
+  endtask
+
+  task automatic test_reset_apb();
+    bit [20:0] masks [10];
+    bit [31:0] data;
+    longint accepted_before;
+    rsp_ready_pct = '{100, 90};
+    start_up();
+    for (int i = 0; i < 300; i++) pool.push_back(line_in(2'($urandom()), 8'($urandom_range(40)), fresh_tag()));
+    alloc_pct = 40;
+    generator = GEN_POOL;
+
+    // alone in mid-traffic, core keeps running
+    apb_write(12'h010, 32'h77);
+    accepted_before = model.accepted[0] + model.accepted[1];
+    apb_reset(4, 0.3);
+    if (model.accepted[0] + model.accepted[1] == accepted_before) fail("core stopped during APB reset");
+    // first access in the first cycle after reset ends
+    apb_read(12'h000, data);
+    wait_apb_ready();
+    apb_expect(12'h000, ID_VALUE);
+    apb_expect(12'h010, 0);
+    apb_expect(12'h008, 1, 1);
+
+    // each cycle of a transfer
+    for (int offset = 0; offset < 6; offset++) apb_reset_phase(offset);
+
+    // walk continues through an APB reset
+    foreach (masks[i]) masks[i] = 0;
+    masks[8] = 21'h0f0f0f;
+    model.start_walk(masks[8], 0);
+    apb_write(12'h030, 32'(masks[8]));
+    apb_write(12'h004, 1);
+    apb_wait(30);
+    apb_reset(6, 0.5);
+    wait_apb_ready();
+    wait_walk_done(4000);
+    model.end_walk();
+    apb_expect(12'h060, 32'(masks[8]));
+    apb_expect(12'h030, 0);
+
+    // commit cut by an APB reset is either taken whole or dropped
+    model.start_walk(21'h00ff, 0);
+    apb_write(12'h030, 32'h00ff);
+    apb_write(12'h004, 1);
+    apb_reset(4, 0.1);
+    wait_apb_ready();
+    apb_wait(40);
+    wait_walk_done(4000);
+    apb_read(12'h060, data);
+    if (data != 32'h00ff && data != 32'(masks[8])) fail("commit cut by APB reset left a partial mask");
+    $display("commit cut by APB reset was %s", data == 32'h00ff ? "taken" : "dropped");
+    model.walk_bank_masks[0] = data[20:0];
+    model.end_walk();
+    wait_quiet();
+    sweep_tracked();
+  endtask
+
+  task automatic test_reset_both();
+    rsp_ready_pct = '{90, 100};
+    // from the random start, both resets at their minimum length
+    start_up(16, 4);
+    check_registers();
+    for (int i = 0; i < 200; i++) pool.push_back(line_in(2'($urandom()), 8'($urandom_range(5)), fresh_tag()));
+    alloc_pct = 50;
+    for (int round = 0; round < 4; round++) begin
+      generator = GEN_POOL;
+      tick($urandom_range(400, 100));
+      fork
+        core_reset(16, 0.25 * round + 0.1);
+        apb_reset(4, 0.2 * round + 0.1);
+      join
+      generator = GEN_NONE;
+      wait_ready();
+      wait_apb_ready();
+      apb_expect(12'h000, ID_VALUE);
+      apb_expect(12'h014, 0);
+      wait_quiet();
+    end
+    generator = GEN_POOL;
+    tick(1000);
+    wait_quiet();
+    sweep_tracked();
+  endtask
+
+  initial begin : watchdog
+    longint limit_ns;
+    limit_ns = 300_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail("watchdog expired");
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    model = new();
+    next_txid[0] = 0;
+    next_txid[1] = 12'h800;
+    rsp_ready_pct = '{100, 100};
+    max_outstanding = '{0, 0};
+    current[0].tag = 0;
+    current[1].tag = 0;
+    req_data[0] = 0;
+    req_data[1] = 0;
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "walk": test_walk();
+      "bi_queue": test_bi_queue();
+      "eviction_order": test_eviction_order();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet();
+    if (model.open_requests() != 0) fail("requests left without a response");
+    $display("%0d cycles, accepted %0d, back-invalidations %0d, way checks %0d, most eviction placements %0d", cycle,
+             model.accepted[0] + model.accepted[1], bi_log.size(), model.location_checks,
+             model.max_hypotheses);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
