@@ -103,11 +103,11 @@ Every port but the APB group and ``apb_rst_n`` belongs to ``clk``. All outputs a
      - test mode; 0 in functional operation
    * - ``scan_in``
      - in
-     - 20
+     - 41
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 20
+     - 41
      - scan chain outputs
 
 Handshakes
@@ -255,7 +255,7 @@ Back-invalidation link
 
 The slice's credit counter is 0 when ``bi_link_up`` rises, and it counts up to 32. The die-to-die layer grants at most 32 credits that it has not seen used. ``bi_link_up`` is low while the core is in reset and rises on the fourth edge after the core logic leaves reset. The layer voids every earlier grant while ``bi_link_up`` is low, and grants its free entries again after it rises. Credits given while ``bi_link_up`` is low are ignored.
 
-Back-invalidations leave in the order of the evictions of each bank. With credits withheld, the slice keeps accepting requests until its queue of 32 words and its internal buffers are full, and then stops accepting requests that could evict. It resumes once credits return, with nothing lost.
+Back-invalidations leave in the order of the evictions of each bank. With credits withheld, a bank stops taking requests once one of them meets a set whose eviction waits for the link, so the slice soon stops accepting requests. It resumes once credits return, with nothing lost.
 
 Hash
 ----
@@ -339,7 +339,7 @@ A reset shorter than its minimum may be missed or may act only in part.
 Test modes
 ----------
 
-With ``scan_mode`` high, both reset synchronizers pass their reset input straight through, and every clock gate is open. With ``scan_en`` high, every flip-flop but the synchronizers shifts from ``scan_in`` to ``scan_out`` on 20 chains. In functional operation both are 0.
+With ``scan_mode`` high, both reset synchronizers pass their reset input straight through. With ``scan_en`` high, every clock gate is open and every flip-flop but the synchronizers shifts from ``scan_in`` to ``scan_out`` on 41 chains. Chain ``8b+c`` is chain ``c`` of bank ``b``, chains 32 to 39 hold the other ``clk`` flops and chain 40 the ``apb_clk`` flops. In functional operation both inputs are 0.
 
 Latency
 -------

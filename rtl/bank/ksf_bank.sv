@@ -1,7 +1,7 @@
 module ksf_bank
   import ksf_pkg::*;
 #(
-  parameter int REPLAY_DEPTH = 24
+  parameter int REPLAY_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -32,9 +32,9 @@ module ksf_bank
   output logic        init_done,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [3:0]  scan_in,
+  input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [3:0]  scan_out
+  output logic [7:0]  scan_out
 );
 
   localparam int FLIGHTS = 5;

@@ -1,0 +1,84 @@
+{
+  "top": "ksf_bank",
+  "files": [
+    "rtl/ksf_pkg.sv",
+    "rtl/ksf_clock_gate.sv",
+    "rtl/ksf_sram_256x64.sv",
+    "rtl/ksf_sram_256x32.sv",
+    "rtl/bank/ksf_bank_fifo.sv",
+    "rtl/bank/ksf_bank_input_queue.sv",
+    "rtl/bank/ksf_bank_move_out.sv",
+    "rtl/bank/ksf_bank_tag_check.sv",
+    "rtl/bank/ksf_bank_update.sv",
+    "rtl/bank/ksf_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "kestrel_sf_tb",
+    "files": [
+      "rtl/ksf_sync.sv",
+      "rtl/ksf_sram_256x128.sv",
+      "rtl/ksf_sram_32x46.sv",
+      "rtl/top/ksf_reset_ctrl.sv",
+      "rtl/top/ksf_req_port.sv",
+      "rtl/top/ksf_route.sv",
+      "rtl/top/ksf_victim.sv",
+      "rtl/top/ksf_bi_queue.sv",
+      "rtl/top/ksf_rsp_merge.sv",
+      "rtl/top/ksf_apb_regs.sv",
+      "rtl/top/ksf_cfg_sync.sv",
+      "rtl/top/kestrel_sf.sv",
+      "tb/ksf_ref_model.sv",
+      "tb/kestrel_sf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=10",
+      "+test=walk +seed=4",
+      "+test=bi_queue +seed=5",
+      "+test=eviction_order +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_apb +seed=8",
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ksf_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ksf_bank.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
