@@ -223,6 +223,18 @@ The filter may evict a line at any time to make room. The eviction takes the lin
 
 A back-invalidation is sent for every eviction, and only for an eviction. Its presence is never empty.
 
+Replacement
+-----------
+
+Each bank set has eight main ways and two victim ways, and starts empty after a core reset. The order of evictions follows from these rules alone, so a test that uses one set can predict which line leaves.
+
+- An allocating request that misses takes the lowest-numbered free main way. With no free way, it takes the way that the set's tree pseudo-LRU names, and the entry there spills into a victim way.
+- The pseudo-LRU is a tree of seven bits, all 0 after the clear. Bit 0 chooses the half of the ways (0 for ways 0 to 3), bit 1 or 2 then the quarter, and bits 3 to 6 the way in that quarter. An allocating request that hits or allocates a main way points every bit on that way's path away from it. ``LOOKUP`` and ``RELEASE`` leave the tree unchanged.
+- A spill goes into victim way 0 if it is free, else victim way 1 if it is free, else the way that the victim LRU bit names. After the spill, the bit names the other way. A hit in a victim way also sets the bit to the other way. The bit is 0 after the clear.
+- A spill into a valid victim way evicts that way's entry, which is back-invalidated.
+- ``RELEASE`` that empties an entry frees its way. An entry found in a victim way stays there.
+- A moved entry is inserted as an allocating request that misses.
+
 Back-invalidation link
 ----------------------
 
