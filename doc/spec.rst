@@ -18,13 +18,13 @@ Levels
    * - top
      - ``kestrel_sf``
      - 1
-     - 15,000
+     - 25,000
    * - partition
      - ``ksf_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 22,000 each
+     - 16,100 each
 
-The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
+The cell figures are those of the first synthesis with the replay queue at its largest accepted depth, which comes nearest the plan's 22,000 cells per bank. The top exceeds its first estimate of 15,000 by the sector table (about 5,000 cells, compared with both route entries every cycle) and the 64 response slots (about 4,900). The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
 
 .. list-table:: Top units
    :header-rows: 1
@@ -135,6 +135,8 @@ Edge 0 is the request handshake. All edges are of ``clk``.
 
 A victim lookup leaves the bank at edge 6, is queued in the victim bank at edge 7, read at edge 8 and compared at edge 9, returns to the bank at edge 10, and is answered from the bank's response register at edge 11, so that its handshake falls at edge 13.
 
+**Port outputs.** Each of ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` is a flop ANDed with the inverse of ``port_rst``, and ``apb_pready`` is the inverse of the APB domain's ``port_rst``, so that they fall at the second edge after the reset pin. With ``scan_mode`` high they follow the reset pins directly.
+
 **Port.** ``ksf_req_port`` keeps ``req*_ready`` registered. Ready is high when the skid buffer has room, the core has finished its clear, and fewer than 32 responses of the port are outstanding. Each port's response buffer in ``ksf_rsp_merge`` has 32 slots, so a response never waits for room. The port checks parity and opcode and marks the request with its status.
 
 **Route.** The route register holds each port's request with its set, its bank under the old and the new masks, and the bank chosen by the walk pointer. A set below the walk pointer takes the new bank. The route register forwards both entries in the same cycle, or neither, when:
@@ -143,13 +145,13 @@ A victim lookup leaves the bank at edge 6, is queued in the victim bank at edge 
 - no entry's set equals the set under walk,
 - each bank has input-queue room for what it is sent, by the free count that the bank reports.
 
-Holding both ports keeps same-set order between them while one request waits. A forwarded request goes to its bank on lane 0 (from port 0) or lane 1 (from port 1). Requests with a bad parity or opcode go to bank 0 and set 0, where they take one slot and touch nothing.
+Holding both ports keeps same-set order between them while one request waits. The route stage also records the order in which the two port registers were filled, so that an older head never enters the route register after a younger one of the other port. The walk select is made when an entry is forwarded, so a held entry takes the new bank once the walk passes its set. A forwarded request goes to its bank on lane 0 (from port 0) or lane 1 (from port 1). Requests with a bad parity or opcode go to bank 0 and set 0, where they take one slot and touch nothing.
 
 **Sector table.** It holds the sector key (address bits 30:4) of every back-invalidation from the cycle in which ``ksf_victim`` produces it until it leaves on the link: 32 entries beside the queue's slots and 4 for the words in transit. The 1R1W queue holds only the payload, since its one read port serves the link.
 
-**Walk.** A walk command for set ``s`` is written into every bank's lane 0 at one edge, in order with requests, while both ports are held. The route stage advances the walk pointer when every bank has reported set ``s`` finished. During the walk of set ``s`` the route stage holds requests to ``s``.
+**Walk.** A walk command for set ``s`` is written into every bank's lane 0 at one edge, in order with requests, while both ports are held. It never waits for the route register to empty, since a held request to ``s`` would then wait for the walk of ``s``. The route stage advances the walk pointer when every bank has reported set ``s`` finished. During the walk of set ``s`` the route stage holds requests to ``s``.
 
-**Moves.** Each bank's moved entries come to ``ksf_route``, which forwards each to the move lane of its new bank, one per bank and cycle, oldest source first. A move into set ``s`` is sent only after the destination bank's own walk read of ``s`` has completed. The walk pointer advances when every bank has completed its walk read of ``s``, every move of ``s`` has been inserted, and each bank reports that it holds no move.
+**Moves.** Each bank's moved entries come to ``ksf_route``, which forwards each to the move lane of its new bank, one per bank and cycle, oldest source first. A move into set ``s`` is sent only after the destination bank's own walk read of ``s`` has completed. The walk pointer advances when every bank has completed its walk read of ``s``, every move of ``s`` has been written back in its new bank, each bank reports that it holds no move, and three more quiet cycles have passed. Each move source has a one-entry capture register, and ``move_in_free`` is counted against the moves sent in the two cycles before.
 
 Bank
 ----
@@ -263,8 +265,8 @@ Bank
      - scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 4
-     - the bank's four scan chains
+     - 8
+     - the bank's eight scan chains
 
 .. list-table:: Lane word
    :header-rows: 1
@@ -354,7 +356,7 @@ An entry is valid when its state is not ``INVALID``. An all-zero word is a valid
 
 **Move queue.** 4 entries for moves from other banks.
 
-**Replay queue.** A FIFO of ``REPLAY_DEPTH`` entries, a parameter of 16 to 32. While it holds any request, every request from the input queue goes to its tail, so it keeps arrival order. A full replay queue stops the input queue.
+**Replay queue.** A FIFO of ``REPLAY_DEPTH`` entries, a parameter of 16 to 32, set to 32. While it holds any request, every request and walk command from the input queue goes to its tail, so it keeps arrival order and no walk command passes a request to its set. A full replay queue stops the input queue.
 
 **Issue stage.** Each cycle it puts one of these into the issue register, in this order of priority:
 
@@ -364,22 +366,24 @@ An entry is valid when its state is not ``INVALID``. An all-zero word is a valid
 4. the input-queue head, or its transfer to the replay tail,
 5. a move from the move queue.
 
-A candidate is not issued while its set matches an in-flight operation, the set under walk (for requests; moves and the walk command itself are exempt), or an unresolved spill of this bank. A request that is blocked at the input-queue head goes to the replay tail. The in-flight table has five entries. Each is held from issue until the operation's write-back passes through the issue register, or until its decision if it changes nothing. An operation that waits for a victim result keeps its entry until its final write-back.
+A candidate is not issued while its set matches an in-flight operation, the set under walk (for requests; moves and the walk command itself are exempt), or an unresolved spill of this bank (for requests and walk commands; moves are exempt, since a moved line is never the evicted one). Requests with a port status of ``PARITY`` or ``BAD_OP`` take one slot and an in-flight entry, touch no SRAM and meet no set hold. A request that is blocked at the input-queue head goes to the replay tail. The in-flight table has five entries. Each is held from issue until the operation's write-back passes through the issue register, or until its decision if it changes nothing. An operation that waits for a victim result keeps its entry until its final write-back.
 
 The decision and the issue register form a one-cycle loop, and the issue register drives the address, enable and write pins of the five SRAMs. The loop is closed by RTL structure and placement, never by retiming. Its registers may be duplicated, one copy beside the SRAM pins and one beside the compare logic.
 
 **Lookup.** The read set is checked for parity and compared with the tag. A main hit answers at once, updates the pseudo-LRU and writes back when the entry or the pseudo-LRU changes. A ``LOOKUP`` that hits writes nothing. A miss whose tag bits 9:0 match a valid victim way's partial tag is sent to the victim bank, and only then is its in-flight entry held across the round trip. A victim hit is answered from the victim result at once, and the replacement-word update (victim LRU, and the valid bit when the entry was removed) is written back from the copy of the word that the in-flight entry keeps. A victim miss re-reads its set and completes as a main miss. Any other miss is answered at once. An allocating miss takes a free main way, or spills the pseudo-LRU way.
 
-**Spill.** The bank picks the victim way (an invalid one, else the one that the victim LRU bit names), writes the new partial tag and valid bit into its replacement word at write-back, and posts a spill request with a spill tag. The entry is released at write-back. The spill stays unresolved until ``spill_done`` returns its tag, which happens when the victim row has been read and, if an old entry was evicted, its back-invalidation has left on the link. While a spill is unresolved, candidates for its set are not issued, so no request to the evicted line is applied before its back-invalidation leaves. The bank has 8 spill tags and issues no allocating request while fewer than 5 are free.
+**Spill.** The bank picks the victim way (an invalid one, else the one that the victim LRU bit names), writes the new partial tag and valid bit into its replacement word at write-back, and posts a spill request with a spill tag. The entry is released at write-back. The spill stays unresolved until ``spill_done`` returns its tag, which happens when the victim row has been read and, if an old entry was evicted, its back-invalidation has left on the link. While a spill is unresolved, candidates for its set are not issued, so no request to the evicted line is applied before its back-invalidation leaves. The bank has 8 spill tags and issues no allocating request or move while fewer than 5 are free. A spill becomes unresolved at the write-back that releases its entry, at the same edge. The spill's mask select is 1 (new masks) when its set lies below the walked set, or is the set under walk and this bank's walk read of it is done, or no walk has run since reset, and 0 otherwise.
 
 **Walk.** The walk command reads set ``s``. Each valid main entry whose bank changes (``bank_id XOR parity(tag AND move_mask)``) is removed at write-back and placed in the move-out buffer of 10 entries. If either victim way is valid, the command then sends a walk read to the victim bank, which removes the moving victim entries and returns them to the route stage itself. The command keeps its in-flight entry until the victim result has returned and the replacement word has been written, and then pulses ``walk_read_done``. A move into set ``s`` is an allocating insert of a whole entry. The walk is exempt from the unresolved-spill hold for moves only.
+
+**Buffers.** A victim-hit response, answered one edge after the victim result, can meet a main decision in the same cycle, so the response leaves through a 6-entry buffer, which the five in-flight entries bound. Victim requests wait in a queue of 8, and new operations issue only while it holds 3 or fewer. A walk command issues only while the move-out buffer holds 2 or fewer, since up to 8 movers enter it at once. Victim results return in request order for each bank. ``walk_read_done`` pulses at the edge where the walk's last replacement-word write enters the issue register.
 
 **Errors.** A request whose set reads with a parity error is answered with ``ARRAY_ERROR`` and changes nothing.
 
 Victim bank
 -----------
 
-``ksf_victim`` ``v`` owns one 256x128 SRAM. Bits 63:0 of row ``s`` hold banks ``2v``'s two victim ways of set ``s`` and bits 127:64 those of bank ``2v+1``. It serves one request per slot from a two-entry queue for each bank, alternating between banks. Every request is a read followed, where something changes, by a write of the whole row. The row stays busy from its read to its write for both banks, so no two read-merge-writes of one row overlap.
+``ksf_victim`` ``v`` owns one 256x128 SRAM. Bits 63:0 of row ``s`` hold banks ``2v``'s two victim ways of set ``s`` and bits 127:64 those of bank ``2v+1``. It serves one request per slot from a two-entry queue for each bank, alternating between banks. Way 0 of a bank's half is its low 32 bits. Spills get no result word, and a lookup miss reports way 0. A 4-entry move buffer takes the movers of walk reads, so a walk read never waits for the route stage. The write decision follows from the kind and the compare alone, so a row may be rewritten with unchanged data. Every request is a read followed, where something changes, by a write of the whole row. The row stays busy from its read to its write for both banks, so no two read-merge-writes of one row overlap.
 
 .. list-table:: Victim request word
    :header-rows: 1
@@ -422,19 +426,19 @@ For a lookup the victim bank compares the tag with the bank's two ways, applies 
 Back-invalidation queue
 -----------------------
 
-``ksf_bi_queue`` takes up to two evictions per cycle into a two-entry staging buffer and writes one per cycle into the 32x46 register file. The queue word holds the address (30:0), presence (38:31), state (40:39), bank (42:41) and spill tag (45:43). The head leaves on the link when a credit is held, and its bank's ``spill_done`` is then returned with its tag. A full queue stops the victim banks, which stop taking spills, and the banks then stop allocating. No request path waits on the link otherwise, so the slice drains once credits return.
+``ksf_bi_queue`` takes up to two evictions per cycle into a four-entry staging buffer, since both victim banks can evict in two consecutive cycles, and writes one per cycle into the 32x46 register file. The queue word holds the address (30:0), presence (38:31), state (40:39), bank (42:41) and spill tag (45:43). The head leaves on the link when a credit is held, and its bank's ``spill_done`` is then returned with its tag. The sector table is a 36-entry FIFO beside the staging buffer and the queue, filled when staging takes a word and emptied when it leaves on the link, and the two victim eviction registers are compared directly. The victim banks take spills only while at most 30 words are held, which leaves room for the six in transit. A full queue stops the victim banks, which stop taking spills, and the banks then stop allocating. ``spill_done`` returns one tag for each bank and cycle. No request path waits on the link otherwise, so the slice drains once credits return.
 
 Response merge
 --------------
 
-Each port has a 32-slot response buffer that takes up to four bank responses per cycle and sends one, oldest first. Since a port admits only as many requests as its buffer holds, no bank ever waits for the merge.
+Each port has a 32-slot response buffer that takes up to four bank responses per cycle and sends one, oldest first. An empty buffer passes a response straight to the output register, which keeps edge 7. Since a port admits only as many requests as its buffer holds, no bank ever waits for the merge.
 
 Configuration crossing
 ----------------------
 
 ``ksf_apb_regs`` keeps the staged masks. A commit raises a request that ``ksf_cfg_sync`` passes through a ``ksf_sync`` into the core. The masks stay unchanged while the request is high, so the core captures them in one cycle once the synchronized request arrives, and answers with an acknowledge through another synchronizer. The APB side lowers the request when the acknowledge arrives, and the core lowers the acknowledge when the request falls.
 
-A second handshake of the same kind runs continuously from the core to the APB side. The core captures its status (``init_done``, ``walk_busy``, ``walk_set``, ``commit_refused`` events, both error counters and the ten active masks) into a hold register, raises its request, and the APB side copies the hold register when the synchronized request arrives. A round trip takes under 16 ``apb_clk`` cycles.
+A second handshake of the same kind runs continuously from the core to the APB side. The core captures its status (``init_done``, ``walk_busy``, ``walk_set``, ``commit_refused`` events, both error counters and the ten active masks) into a hold register, raises its request, and the APB side copies the hold register when the synchronized request arrives. A round trip takes under 16 ``apb_clk`` cycles. ``commit_busy`` stays high until two status copies have arrived after the acknowledge, so a ``STATUS`` read that shows it low already shows the walk that the commit started. The refusal returns with the acknowledge. ``init_done`` crosses on a synchronizer of its own. The active masks survive a core reset and are cleared only when both resets overlap, by a synchronized copy of the APB reset. Request parity errors are counted as the route forwards them and array errors at the merge input.
 
 Memories
 --------
@@ -500,4 +504,4 @@ The bank grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins ar
 Scan and clock gating
 ---------------------
 
-Every flop but the synchronizers is a scan flop. Each bank has four chains and the top three for its own ``clk`` flops and one for the ``apb_clk`` flops: 20 chains, none over 1,000 flops, none mixing clocks, none ending on a synchronizer's first stage. Top chain ``4b+c`` is bank ``b``'s chain ``c`` (16 to 18 are the top's ``clk`` chains and 19 the APB chain). Chains are stitched by placement. Clock gates are ICG cells behind ``ksf_clock_gate``, with the test enable on ``scan_en``, on every queue and buffer entry.
+Every flop but the synchronizers is a scan flop. The first synthesis gave each bank about 5,700 flops and the top 6,600, so a bank has eight chains and the top eight for its own ``clk`` flops and one for the ``apb_clk`` flops: 41 chains, none over 1,000 flops, none mixing clocks, none ending on a synchronizer's first stage. Top chain ``8b+c`` is bank ``b``'s chain ``c`` (32 to 39 are the top's ``clk`` chains and 40 the APB chain). Chains are stitched by placement. Clock gates are ICG cells behind ``ksf_clock_gate``, with the test enable on ``scan_en``, on every queue and buffer entry.
