@@ -68,7 +68,9 @@
       "+test=eviction_order +seed=6",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=8",
-      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=reset_both +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=replacement +seed=11",
+      "+test=spill_hold +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

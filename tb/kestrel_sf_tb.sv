@@ -1301,6 +1301,283 @@ module kestrel_sf_tb;
     sweep_tracked();
   endtask
 
+  // one bank set under the replacement rules
+  typedef struct {
+    bit [30:0] line [10];
+    bit [7:0] presence [10];
+    bit [1:0] state [10];
+    bit [6:0] plru;
+    bit victim_lru;
+  } set_image_t;
+
+  function automatic bit [2:0] plru_way(bit [6:0] tree);
+    bit half = tree[0];
+    bit quarter = half ? tree[2] : tree[1];
+    return {half, quarter, tree[3 + {half, quarter}]};
+  endfunction
+
+  function automatic bit [6:0] plru_touch(bit [6:0] tree, bit [2:0] way);
+    tree[0] = !way[2];
+    tree[1 + way[2]] = !way[1];
+    tree[3 + way[2:1]] = !way[0];
+    return tree;
+  endfunction
+
+  // ways 0 to 7 are main ways, 8 and 9 the victim ways
+  function automatic int image_find(set_image_t image, bit [30:0] addr);
+    for (int w = 0; w < 10; w++) if (image.presence[w] != 0 && image.line[w] == addr) return w;
+    return -1;
+  endfunction
+
+  // one request, answered before the next, with the hit, the way kind and every eviction predicted
+  task automatic replace_step(ref set_image_t image, ref bi_record_t expected [$], input bit [30:0] addr,
+                              input bit [2:0] op, input bit [2:0] src, input int port);
+    int w;
+    int t;
+    bit [47:0] r;
+    bit [7:0] presence;
+    bit [1:0] state;
+    w = image_find(image, addr);
+    t = send(port, addr, op, src);
+    wait_response(t);
+    r = response_word[t];
+    if (r[22] != (w >= 0) || r[23] != (w >= 8))
+      fail($sformatf("replacement: %08x op %0d answered hit %0d victim %0d, expected way %0d", addr, op, r[22],
+                     r[23], w));
+    if (w >= 8) image.victim_lru = w == 8;
+    if (w >= 0) begin
+      if (w < 8 && op inside {READ_SHARED, READ_EXCL}) image.plru = plru_touch(image.plru, 3'(w));
+      // the simulator drops inout results on members of a ref struct, so go through locals
+      presence = image.presence[w];
+      state = image.state[w];
+      ksf_ref_model::apply_op(op, src, presence, state);
+      image.presence[w] = presence;
+      image.state[w] = state;
+      return;
+    end
+    if (!(op inside {READ_SHARED, READ_EXCL})) return;
+    w = -1;
+    for (int i = 7; i >= 0; i--) if (image.presence[i] == 0) w = i;
+    if (w < 0) begin
+      int v;
+      w = plru_way(image.plru);
+      v = image.presence[8] == 0 ? 8 : image.presence[9] == 0 ? 9 : 8 + int'(image.victim_lru);
+      if (image.presence[v] != 0) begin
+        bi_record_t e;
+        e.edge_number = 0;
+        e.word = 0;
+        e.word[30:0] = image.line[v];
+        e.word[38:31] = image.presence[v];
+        e.word[40:39] = image.state[v];
+        expected.push_back(e);
+      end
+      image.line[v] = image.line[w];
+      image.presence[v] = image.presence[w];
+      image.state[v] = image.state[w];
+      image.victim_lru = v == 8;
+    end
+    image.plru = plru_touch(image.plru, 3'(w));
+    presence = 0;
+    state = 0;
+    ksf_ref_model::apply_op(op, src, presence, state);
+    image.line[w] = addr;
+    image.presence[w] = presence;
+    image.state[w] = state;
+  endtask
+
+  // scripted then random requests to one set, with every back-invalidation compared in order
+  task automatic replacement_case(bit [1:0] bank, bit [7:0] set, int random_steps);
+    set_image_t image;
+    bi_record_t expected [$];
+    bit [30:0] pool [$];
+    bit used [bit [9:0]];
+    int seen;
+    longint since;
+    for (int w = 0; w < 10; w++) begin
+      image.line[w] = 0;
+      image.presence[w] = 0;
+      image.state[w] = 0;
+    end
+    image.plru = 0;
+    image.victim_lru = 0;
+
+    // distinct partial tags, so that only real victim hits reach the victim bank
+    while (pool.size() < 16) begin
+      bit [20:0] tag = fresh_tag();
+      if (!used.exists(tag[9:0])) begin
+        used[tag[9:0]] = 1;
+        pool.push_back(line_in(bank, set, tag));
+      end
+    end
+    wait_quiet();
+    since = cycle;
+
+    // fill, then hits that steer the tree
+    for (int i = 0; i < 8; i++) replace_step(image, expected, pool[i], i % 3 == 0 ? READ_EXCL : READ_SHARED, 3'(i), i % 2);
+    replace_step(image, expected, image.line[plru_way(image.plru)], READ_EXCL, 3'd5, 0);
+    replace_step(image, expected, image.line[plru_way(image.plru)], READ_EXCL, 3'd6, 1);
+    replace_step(image, expected, image.line[plru_way(image.plru)], LOOKUP, 3'd1, 0);
+    replace_step(image, expected, image.line[plru_way(image.plru)], READ_SHARED, 3'd2, 1);
+
+    // three spills, so that the victim bit picks the third
+    for (int i = 8; i < 11; i++) replace_step(image, expected, pool[i], READ_SHARED, 3'(i), i % 2);
+    for (int i = 0; i < 11; i++) replace_step(image, expected, pool[i], LOOKUP, 3'(i), i % 2);
+
+    // a victim hit, a spill, then free ways from releases
+    replace_step(image, expected, image.line[9], READ_EXCL, 3'd3, 0);
+    replace_step(image, expected, pool[11], READ_EXCL, 3'd4, 1);
+    replace_step(image, expected, image.line[3], READ_EXCL, 3'd7, 0);
+    replace_step(image, expected, image.line[3], RELEASE, 3'd7, 1);
+    replace_step(image, expected, image.line[8], READ_EXCL, 3'd2, 0);
+    replace_step(image, expected, image.line[8], RELEASE, 3'd2, 1);
+    replace_step(image, expected, pool[12], READ_SHARED, 3'd0, 0);
+    replace_step(image, expected, pool[13], READ_SHARED, 3'd1, 1);
+    replace_step(image, expected, pool[14], READ_EXCL, 3'd2, 0);
+
+    // random mix over the pool
+    for (int i = 0; i < random_steps; i++) begin
+      bit [30:0] addr = pool[$urandom_range(pool.size() - 1)];
+      int w = image_find(image, addr);
+      int r = $urandom_range(99);
+      bit [2:0] op = r < 35 ? READ_SHARED : r < 60 ? READ_EXCL : r < 80 ? LOOKUP : RELEASE;
+      bit [2:0] src = 3'($urandom());
+      if (op == RELEASE && w >= 0 && $urandom_range(2) != 0)
+        for (int b = 0; b < 8; b++) if (image.presence[w][b]) src = 3'(b);
+      replace_step(image, expected, addr, op, src, i % 2);
+    end
+    wait_quiet();
+
+    seen = 0;
+    foreach (bi_log[i]) begin
+      bit mine = 0;
+      if (bi_log[i].edge_number < since) continue;
+      foreach (pool[j]) if (bi_log[i].word[30:0] == pool[j]) mine = 1;
+      if (!mine) continue;
+      if (seen >= expected.size() || bi_log[i].word[40:0] != expected[seen].word[40:0])
+        fail($sformatf("bank %0d set %0d: back-invalidation %0d is %08x, expected %08x", bank, set, seen,
+                       bi_log[i].word[30:0], seen < expected.size() ? expected[seen].word[30:0] : 31'h0));
+      seen++;
+    end
+    if (seen != expected.size())
+      fail($sformatf("bank %0d set %0d: %0d back-invalidations, expected %0d", bank, set, seen, expected.size()));
+  endtask
+
+  // victim hits and main hits of one bank at full rate, so that victim answers meet main answers
+  task automatic victim_traffic(bit [1:0] bank, bit [7:0] first_set, int requests);
+    bit [30:0] lines [$];
+    bit [30:0] victims [$];
+    bit [30:0] mains [$];
+    bit is_victim [bit [30:0]];
+    for (int s = 0; s < 16; s++)
+      for (int i = 0; i < 10; i++) begin
+        bit [30:0] a = line_in(bank, first_set + 8'(s), fresh_tag());
+        lines.push_back(a);
+        void'(send((s + i) % 2, a, READ_SHARED, 3'(i)));
+      end
+    wait_quiet();
+    find_victims(lines, victims);
+    foreach (victims[i]) is_victim[victims[i]] = 1;
+    foreach (lines[i]) if (!is_victim.exists(lines[i])) mains.push_back(lines[i]);
+    if (victims.size() != 32) fail($sformatf("bank %0d: %0d victim lines in 16 full sets", bank, victims.size()));
+
+    // pairs of victim hits then pairs of main hits, each to another set
+    for (int i = 0; i < requests; i++) begin
+      int k = i / 4;
+      bit [30:0] a = (i % 4) < 2 ? victims[(4 * k + 2 * (i % 2) + k / 8) % 32] : mains[(8 * (2 * k + i % 2) + k) % 128];
+      void'(send(i % 2, a, LOOKUP, 3'($urandom())));
+    end
+    wait_quiet();
+    for (int i = 0; i < requests; i++) begin
+      bit [30:0] a = $urandom_range(1) ? victims[$urandom_range(victims.size() - 1)]
+                                      : mains[$urandom_range(mains.size() - 1)];
+      void'(send(i % 2, a, $urandom_range(3) == 0 ? READ_SHARED : LOOKUP, 3'($urandom())));
+    end
+    wait_quiet();
+  endtask
+
+  task automatic test_replacement();
+    rsp_ready_pct = '{100, 100};
+    start_up();
+    for (int b = 0; b < 4; b++) replacement_case(2'(b), 8'(20 + 9 * b), 70);
+    for (int b = 0; b < 4; b++) victim_traffic(2'(b), 8'(100 + 16 * b), 200);
+    sweep_tracked();
+  endtask
+
+  // spill over a victim line with the link stopped, then one request to that line at an offset
+  task automatic held_eviction_trial(bit [1:0] bank, bit [7:0] set, int offset, int held = 120);
+    bit [30:0] lines [$];
+    bit [30:0] victims [$];
+    longint base;
+    longint since;
+    longint bi_at;
+    int p_tag;
+    int q_tag;
+    core_reset(16, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    fill_set(bank, set, 10, lines);
+    find_victims(lines, victims);
+    if (victims.size() != 2) fail($sformatf("bank %0d set %0d: %0d victim lines in a full set", bank, set,
+                                           victims.size()));
+
+    // the last victim hit leaves the victim bit naming the first victim line
+    tick(4);
+    since = cycle;
+    base = cycle + 3;
+    p_tag = send(0, line_in(bank, set, fresh_tag()), READ_SHARED, 3'd6, base);
+    q_tag = send(offset % 2, victims[0], READ_EXCL, 3'd7, base + offset);
+    tick(held);
+    credit_enable = 1;
+    wait_quiet();
+    if (accept_edge[p_tag] != base) fail("spill request not accepted on time");
+    bi_at = bi_edge_of(victims[0], since);
+    if (bi_at < 0) fail($sformatf("bank %0d offset %0d: the spill did not evict the first victim line", bank, offset));
+    if (!response_word[q_tag][22] && response_edge[q_tag] < bi_at)
+      fail($sformatf("bank %0d offset %0d: response to the evicted line left before its back-invalidation", bank,
+                     offset));
+  endtask
+
+  // a line seen at the last access before a core reset must not come back with a later walk
+  task automatic reset_then_walk();
+    bit [20:0] masks [10];
+    bit [30:0] lines [$];
+    int tags [$];
+    for (int b = 0; b < 4; b++) begin
+      lines.delete();
+      fill_set(2'(b), 8'd50, 8, lines);
+      for (int i = 0; i < 8; i++) void'(send(0, lines[i], LOOKUP, 3'd0));
+      wait_quiet();
+      core_reset(16, 0.4);
+      wait_ready();
+      void'(send(1, line_in(2'(b ^ 1), 8'd7, fresh_tag()), READ_SHARED, 3'd1));
+      wait_quiet();
+      foreach (masks[i]) masks[i] = 0;
+      masks[8] = b % 2 ? 21'h000001 : 21'h000000;
+      masks[9] = b % 2 ? 21'h000000 : 21'h000002;
+      model.start_walk(masks[8], masks[9]);
+      for (int i = 8; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
+      apb_write(12'h004, 1);
+      wait_walk_done(4000);
+      model.end_walk();
+      tags.delete();
+      foreach (lines[i]) tags.push_back(send(i % 2, lines[i], LOOKUP, 3'd2));
+      wait_quiet();
+      foreach (tags[i]) if (response_word[tags[i]][22]) fail("line held before a core reset came back after a walk");
+    end
+  endtask
+
+  task automatic test_spill_hold();
+    rsp_ready_pct = '{100, 100};
+    start_up();
+    for (int b = 0; b < 4; b++)
+      for (int offset = 0; offset <= 6; offset++) held_eviction_trial(2'(b), 8'(30 + 7 * b + offset), offset);
+    core_reset(16, 0.5);
+    credit_enable = 1;
+    wait_ready();
+    reset_then_walk();
+    sweep_tracked();
+  endtask
+
   initial begin : watchdog
     longint limit_ns;
     limit_ns = 300_000;
@@ -1332,6 +1609,8 @@ module kestrel_sf_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
+      "replacement": test_replacement();
+      "spill_hold": test_spill_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet();
