@@ -8,3 +8,11 @@ layout = LEVEL=$(1) RESULTS=$(BUILD)/$(1) VIEWS=$(BUILD)/ksf_bank/views THREADS=
 	$(LAYOUT_TOOL) -exit $(2)
 
 TOOL_VERSIONS = $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version
+
+# checks: four-state simulation of a file list (list, top, log), the same on
+# netlists without delays, and equivalence of the bank (name, netlist, stages,
+# work folder, RTL patch)
+SIMULATOR = poppy
+simulate = timeout 900 $(SIMULATOR) sim --threads $(THREADS) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
+simulate_netlist = timeout 1800 $(SIMULATOR) sim -nospecify --threads $(THREADS) --seed 1 -f $(1) --top $(2) > $(3) 2>&1
+check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
