@@ -1,0 +1,17 @@
+# landing checks
+SIGNOFF_CI = build/signoff-ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff run signoff/kestrel_sf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/kestrel_sf -j 8
+	signoff run signoff/ksf_bank.toml --only lock,design,bench --out $(SIGNOFF_CI)/ksf_bank -j 8
+
+# the bank through global placement, its equivalence and the floorplan targets
+ci-flow: place-ksf_bank check-floorplan check-eq
+
+ci-early: place-ksf_bank synth-kestrel_sf
+	signoff run signoff/ksf_bank.toml --early $(BUILD)/ksf_bank/place.def --out $(SIGNOFF_CI)/ksf_bank.early -j 8
+	signoff run signoff/kestrel_sf.toml --early $(BUILD)/kestrel_sf/synth.v --out $(SIGNOFF_CI)/kestrel_sf.early -j 8
