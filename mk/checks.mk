@@ -117,7 +117,7 @@ traces:
 	$(call trace_run,$(CHECKS)/traces/reference,$(CHECKS)/traces/reference_rtl,--write tests/cases/traces --rtl $$(git rev-parse $(TRACE_REFERENCE)))
 
 check-traces:
-	$(call patched_rtl,$(CHECKS)/traces/bad_rtl,$(BAD_RTL)/issue_priority.patch)
+	$(call patched_rtl,$(CHECKS)/traces/bad_rtl,$(BAD_RTL)/candidate_priority.patch)
 	$(call trace_run,$(CHECKS)/traces/bad,$(CHECKS)/traces/bad_rtl) || true
 	! python3 scripts/compare_traces.py tests/cases/traces $(CHECKS)/traces/bad --full-reference $(CHECKS)/traces/reference > $(CHECKS)/traces/bad.txt
 	grep -q "windows differ" $(CHECKS)/traces/bad.txt
@@ -126,6 +126,6 @@ check-traces:
 
 # equivalence of the bank's synthesized and placed netlists
 check-eq:
-	! $(call check_equivalence,bad,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/bad,$(BAD_RTL)/issue_priority.patch)
+	! $(call check_equivalence,bad,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/bad,$(BAD_RTL)/candidate_priority.patch)
 	$(call check_equivalence,synth,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/synth)
 	$(call check_equivalence,place,$(BUILD)/ksf_bank/place.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/place)
