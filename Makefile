@@ -1,21 +1,21 @@
 THREADS ?= 4
 BUILD ?= build/flow
-BANK_VIEW_STAGE ?= final
+VIEW_STAGE_ksf_bank ?= final
+VIEW_STAGE_kestrel_sf = final
 SLOW_CORNER = SS
 HOLD_CORNERS = SS FF
 VIEW_CORNERS = SS TT FF
+PICTURE_STAGE ?= final
 LEVELS = ksf_bank kestrel_sf
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final views check-floorplan tool-versions clean FORCE
+.PHONY: all synth floorplan place cts route eco final views check-floorplan tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: final
+all: views
 
-synth floorplan place cts route final: %: %-ksf_bank %-kestrel_sf
-
-views: $(BUILD)/ksf_bank/views/ksf_bank.lef
+synth floorplan place cts route eco final views: %: %-ksf_bank %-kestrel_sf
 
 # a stage reruns when the content of its inputs changes. each stage has a
 # list of input hashes that is rewritten only when a hash differs, so file
@@ -28,9 +28,11 @@ $(BUILD)/$(1)/$(2).sha: $(3) FORCE
 endef
 
 BANK_VIEWS = $(BUILD)/ksf_bank/views/ksf_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/ksf_bank/views/ksf_bank_$(corner).lib)
+HANDOFF = gds v spef sdc
 
 settings_ksf_bank = flow/load.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc
 settings_kestrel_sf = flow/load.tcl flow/kestrel_sf/settings.tcl constraints/kestrel_sf.sdc $(BANK_VIEWS)
+blocks_kestrel_sf = $(BUILD)/ksf_bank/views/ksf_bank.gds
 
 define level_rules
 # the top is synthesized with the bank as a black box
@@ -62,12 +64,31 @@ $(eval $(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb $$(settings_$(1)) flow
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call layout,$(1),flow/route.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/route.log 2>&1
 
-$(eval $(call input_hash,$(1),final,$(BUILD)/$(1)/route.odb $$(settings_$(1)) flow/final.tcl))
+$(eval $(call input_hash,$(1),eco,$(BUILD)/$(1)/route.odb $$(settings_$(1)) flow/eco.tcl))
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
+	$$(call layout,$(1),flow/eco.tcl,$(SLOW_CORNER)) > $(BUILD)/$(1)/eco.log 2>&1
+
+$(eval $(call input_hash,$(1),final,$(BUILD)/$(1)/eco.odb $$(settings_$(1)) flow/final.tcl $$(blocks_$(1))))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
 	$$(call layout,$(1),flow/final.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/final.log 2>&1
 
-picture-$(1): $(BUILD)/$(1)/place.odb
-	QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS=$(BUILD)/$(1) VIEWS=$(BUILD)/ksf_bank/views PICTURE_STAGE=place \
+# hand-off views: abstract and timing views, one session a corner, then the
+# layout, netlist, parasitics and constraints of the final database
+$(eval $(call input_hash,$(1),views,$(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb $$(settings_$(1)) flow/views.tcl))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.sha
+	@mkdir -p $$(@D)
+	$$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(VIEW_STAGE_$(1)) $$(call layout,$(1),flow/views.tcl,$$(corner)) > $(BUILD)/$(1)/views_$$(corner).log 2>&1 &&) true
+
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib): $(BUILD)/$(1)/views/$(1).lef ;
+
+$(foreach kind,$(HANDOFF),$(BUILD)/$(1)/views/$(1).$(kind)): $(BUILD)/$(1)/views/$(1).%: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.$$* $$@
+
+views-$(1): $(BUILD)/$(1)/views/$(1).lef $(foreach kind,$(HANDOFF),$(BUILD)/$(1)/views/$(1).$(kind))
+
+picture-$(1): $(BUILD)/$(1)/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) RESULTS=$(BUILD)/$(1) VIEWS=$(BUILD)/ksf_bank/views PICTURE_STAGE=$(PICTURE_STAGE) \
 		openroad -exit -no_init flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1
 
 synth-$(1): $(BUILD)/$(1)/synth.v
@@ -75,19 +96,12 @@ floorplan-$(1): $(BUILD)/$(1)/grid.odb
 place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/cts.odb
 route-$(1): $(BUILD)/$(1)/route.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 final-$(1): $(BUILD)/$(1)/final.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) views-$(1) picture-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-
-# bank views, one session a corner
-$(eval $(call input_hash,ksf_bank,views,$(BUILD)/ksf_bank/$(BANK_VIEW_STAGE).odb flow/load.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc flow/views.tcl))
-$(BUILD)/ksf_bank/views/ksf_bank.lef: $(BUILD)/ksf_bank/views.sha
-	@mkdir -p $(@D)
-	$(foreach corner,$(VIEW_CORNERS),VIEW_STAGE=$(BANK_VIEW_STAGE) $(call layout,ksf_bank,flow/views.tcl,$(corner)) > $(BUILD)/ksf_bank/views_$(corner).log 2>&1 &&) true
-
-$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/ksf_bank/views/ksf_bank.lef ;
 
 # floorplan and scan targets of the placed bank; the bad case must fail
 check-floorplan: $(BUILD)/ksf_bank/place.odb
@@ -101,3 +115,10 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+include mk/ci.mk
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+.PHONY: model

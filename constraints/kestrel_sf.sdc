@@ -28,7 +28,13 @@ if {$mode eq "func"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# a timing view of the slice leaves the clock ports' driver out, since a model
+# would count it into every arc.
+if {[info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # derates
@@ -94,12 +100,12 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# scan ports, chains 0 to 18 on clk and chain 19 on apb_clk
+# scan ports, chains 0 to 39 on clk and chain 40 on apb_clk
 # the first flop of a chain has its SI checked in every mode and the last
 # drives scan_out, so the ports keep 40% of their clock's period in func,
 # where they carry no data. shift has the tester's 2 ns.
 set core_chains {}
-for {set chain 0} {$chain < 19} {incr chain} { lappend core_chains $chain }
+for {set chain 0} {$chain < 40} {incr chain} { lappend core_chains $chain }
 set core_scan [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
 set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
 set core_budget [expr {$mode eq "shift" ? 2000 : 0.40 * $clk_period}]
@@ -108,7 +114,7 @@ set_input_delay {*}$outside -max $core_budget $core_scan
 set_input_delay {*}$outside -min 0 $core_scan
 set_output_delay {*}$outside -max $core_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
-set_input_delay {*}$apb_outside -max $apb_budget [get_ports {scan_in[19]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$apb_outside -max $apb_budget [get_ports {scan_out[19]}]
-set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$apb_outside -max $apb_budget [get_ports {scan_in[40]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$apb_outside -max $apb_budget [get_ports {scan_out[40]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[40]}]

@@ -13,7 +13,15 @@ source flow/scan_stitch.tcl
 # second placement with the chains
 global_placement -incremental -timing_driven -density $place_density
 
-# repair and legalize
+# port buffers, repair and legalize
+# the nets between the ports and their buffers are kept, or repair later
+# takes a buffer out again and the port meets logic.
+buffer_ports
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_name $port] ni {scan_en scan_mode}} { lappend port_nets [get_nets -of_objects $port] }
+}
+set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design
 detailed_placement

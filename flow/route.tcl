@@ -3,6 +3,8 @@ read_db $results/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
+# scan_en stays free in repair, so that hold is fixed on the scan paths too
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,14 +14,27 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_vt_swap
-repair_timing -hold
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+# antennas on the global routes
+check_antennas -report_file $results/antenna_global.rpt
+
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt
 check_wiring
+
+# repair on extracted wires
+repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+check_wiring
+check_antennas -report_file $results/antenna.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 write_db $results/route.odb
 write_def $results/route.def

@@ -5,6 +5,8 @@ read_db $results/$::env(VIEW_STAGE).odb
 # this session reads the constraints without it.
 set ::env(TIMING_VIEW) 1
 read_sdc constraints/$level.sdc
+# scan_en stays free, so that the model has the scan arcs that shift mode times
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 if {$::env(VIEW_STAGE) in {cts route final}} {
   set ::clock_tree_built 1
@@ -16,6 +18,7 @@ if {$::env(VIEW_STAGE) eq "final"} {
   estimate_parasitics -placement
 }
 
-file mkdir $views
-write_timing_model -library_name ${level}_$corners $views/${level}_$corners.lib
-if {$corners eq "SS"} { write_abstract_lef -bloat_occupied_layers $views/$level.lef }
+set out $results/views
+file mkdir $out
+write_timing_model -library_name ${level}_$corners $out/${level}_$corners.lib
+if {$corners eq "SS"} { write_abstract_lef -bloat_occupied_layers $out/$level.lef }

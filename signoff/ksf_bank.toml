@@ -36,3 +36,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by placement, after synthesis"
+
+# bank port budgets, derived from the top's floorplan in the specification
+# (section Timing budgets): registered at the top's south strip
+[[timing.port]]
+name = ["lane0_data*", "lane1_data*", "move_mask*", "rst", "bank_id*", "vic_req_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+# registered in the east column
+[[timing.port]]
+name = ["vic_rsp_valid", "vic_rsp_data*", "spill_done_valid", "spill_done_tag*"]
+modes = ["func"]
+input_ns = [0.0, 0.60]
+
+# after the route stage's decision in the same cycle
+[[timing.port]]
+name = ["lane0_valid", "lane1_valid", "move_in_valid", "move_in_data*", "move_out_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_data*", "walk_read_done", "move_pending", "init_done"]
+modes = ["func"]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = ["vic_req_valid", "vic_req_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+# feed the route stage's decision, so they leave from registers
+[[timing.port]]
+name = ["lane_free*", "move_in_free*", "move_out_valid", "move_out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

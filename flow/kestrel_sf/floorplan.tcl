@@ -7,12 +7,19 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # outline
+# four bank pitches and the east column, on whole sites
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set bank_master [[ord::get_db] findMaster ksf_bank]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+# the pitch is rounded up to the common grid of the M3 and M5 tracks and the
+# site, so that every copy's pins lie on the top's tracks.
+set bank_pitch [expr {ceil(($bank_width + $bank_channel) / $bank_grid - 1e-6) * $bank_grid}]
 set site_width 0.054
 set row_height 0.27
 set core_rows [expr {int(round(($die_height - $south_margin) / $row_height))}]
-set core_sites [expr {int(round($die_width / $site_width))}]
+set core_sites [expr {int(ceil(($west_margin + 4 * $bank_pitch + $column_width) / $site_width - 1e-6))}]
 set die_width [expr {$core_sites * $site_width}]
 set die_height [expr {$south_margin + $core_rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space [list $south_margin 0 0 0]
@@ -27,23 +34,23 @@ set die_top [expr {double([$die yMax]) / $dbu}]
 # banks
 # the four banks stand in a row along the north edge, u_bank0 in the west,
 # with their pins facing the south strip.
-set bank_master [[ord::get_db] findMaster ksf_bank]
-set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
-set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set bank_y [expr {$die_top - $north_margin - $bank_height}]
 for {set index 0} {$index < 4} {incr index} {
-  set x [expr {$die_left + $west_margin + $index * ($bank_width + $bank_channel)}]
+  set x [expr {$die_left + $west_margin + $index * $bank_pitch}]
   place_macro -macro_name u_bank$index -location [list $x $bank_y] -orientation R0
 }
 set strip_height [expr {$bank_y - $die_bottom}]
-set column_x [expr {$die_left + $west_margin + 4 * $bank_width + 4 * $bank_channel}]
+set column_x [expr {$die_left + $west_margin + 4 * $bank_pitch}]
 set column_width [expr {$die_right - $column_x}]
-puts [format "floorplan: die %.2f x %.2f um, banks %.2f x %.2f um, south strip %.2f um, east column %.2f um" \
-  $die_width $die_height $bank_width $bank_height $strip_height $column_width]
+puts [format "floorplan: die %.2f x %.2f um, banks %.2f x %.2f um at a pitch of %.3f um, south strip %.2f um, east column %.2f um" \
+  $die_width $die_height $bank_width $bank_height $bank_pitch $strip_height $column_width]
 
 # east column
 # the victim SRAMs face each other across the column, victim bank 0 mirrored
-# on its west side. the queue's register file stands below them.
+# on its west side. both stand upside down, so that their clock pins, at the
+# north end of the pin edge, lie beside the rows under the column; the gap
+# between them is too narrow for rows. the queue's register file stands below
+# them.
 set victim_rams {}
 set queue_rams {}
 foreach inst [$block getInsts] {
@@ -57,8 +64,8 @@ if {[llength $victim_rams] != 2 || [llength $queue_rams] != 1} {
   error "floorplan: expected two fakeram_256x128 and one fakeregfile_32x46, found $victim_rams $queue_rams"
 }
 set victim_y [expr {$die_top - $north_margin - 84.0}]
-place_macro -macro_name [lindex $victim_rams 0] -location [list $column_x $victim_y] -orientation MY
-place_macro -macro_name [lindex $victim_rams 1] -location [list [expr {$die_right - 16.72}] $victim_y] -orientation R0
+place_macro -macro_name [lindex $victim_rams 0] -location [list $column_x $victim_y] -orientation R180
+place_macro -macro_name [lindex $victim_rams 1] -location [list [expr {$die_right - 16.72}] $victim_y] -orientation MX
 place_macro -macro_name [lindex $queue_rams 0] -location [list [expr {$column_x + ($column_width - 6.08) / 2}] [expr {$bank_y + 4.0}]] -orientation R0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -4,20 +4,24 @@ set blocks {ksf_bank}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* ICGx*DC_*}
 
 # floorplan
-set die_width 415.0
+# the die's width follows from the banks and the east column
+set column_width 48.4
 set die_height 155.52
 set north_margin 1.35
 set west_margin 2.16
 set bank_channel 8.0
+# least common multiple of the M3 (0.036) and M5 (0.048) pitches and the site
+set bank_grid 0.432
 # the south rail and its via stacks keep clear of the pins
 set south_margin 0.54
 set macro_halo 2.0
 set row_min_width 14.0
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
-set pin_layers {M3 M5 M4 M6}
+set pin_layers {M3 M5 M4}
 set south_pin_layers {M3 M5}
-set side_pin_layers {M4 M6}
+# M6 holds the supply straps, which run out to the west and east edges
+set side_pin_layers {M4}
 set clock_pin_layer M5
 set clock_pin_x 4.0
 
@@ -27,7 +31,8 @@ set south_ports {rst_n req0_valid req0_data* req0_ready rsp0_valid rsp0_data* rs
 set east_ports {bi_valid bi_data* bi_credit bi_link_up}
 
 # scan; the synchronizers' flops stay plain
-set scan_chains {16 clk 17 clk 18 clk 19 apb_clk}
+# chains 0 to 31 are the banks' own, bank b's chain c on port 8b+c
+set scan_chains {32 clk 33 clk 34 clk 35 clk 36 clk 37 clk 38 clk 39 clk 40 apb_clk}
 set scan_exclude {*sync.stage1* *sync.stage2*}
 set scan_max_length 1000
 
@@ -40,6 +45,13 @@ set supply_pin_layer M7
 # clock tree
 # no skew on purpose, so that repair keeps the balanced tree
 set clock_max_skew 0
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# the kit's limit is 60 ps at typical, and the tree is built to meet it at SS
+set clock_max_slew 55
+
+# repair
+set hold_margin 5
 
 # placement
 set place_density 0.60

@@ -26,7 +26,7 @@ set pin_groups {
 }
 
 # scan
-set scan_chains {0 clk 1 clk 2 clk 3 clk}
+set scan_chains {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 clk}
 set scan_exclude {}
 set scan_max_length 1000
 
@@ -39,6 +39,13 @@ set supply_pin_layer M6
 # clock tree
 # no skew on purpose, so that repair keeps the balanced tree
 set clock_max_skew 0
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# the kit's limit is 60 ps at typical, and the tree is built to meet it at SS
+set clock_max_slew 55
+
+# repair
+set hold_margin 10
 
 # placement
 set place_density 0.65
