@@ -66,7 +66,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 
 $(eval $(call input_hash,$(1),eco,$(BUILD)/$(1)/route.odb $$(settings_$(1)) flow/eco.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
-	$$(call layout,$(1),flow/eco.tcl,$(SLOW_CORNER)) > $(BUILD)/$(1)/eco.log 2>&1
+	$$(call layout,$(1),flow/eco.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/eco.log 2>&1
 
 $(eval $(call input_hash,$(1),final,$(BUILD)/$(1)/eco.odb $$(settings_$(1)) flow/final.tcl $$(blocks_$(1))))
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sha
@@ -117,6 +117,7 @@ clean:
 FORCE:
 
 include mk/ci.mk
+include mk/docs.mk
 
 # protocol models, outside CI
 model:

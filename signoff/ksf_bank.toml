@@ -72,6 +72,27 @@ name = ["lane_free*", "move_in_free*", "move_out_valid", "move_out_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.80]
 
+# the victim result carries the whole old entry: the bank takes its presence
+# and state, since the tag is the request's own; the entry's parity is not
+# checked on this path
+[[allow]]
+what = "unread_input"
+names = ["vic_rsp_data[2]", "vic_rsp_data[3]", "vic_rsp_data[4]", "vic_rsp_data[5]", "vic_rsp_data[6]", "vic_rsp_data[7]", "vic_rsp_data[8]", "vic_rsp_data[9]", "vic_rsp_data[10]", "vic_rsp_data[11]", "vic_rsp_data[12]", "vic_rsp_data[13]", "vic_rsp_data[14]", "vic_rsp_data[15]", "vic_rsp_data[16]", "vic_rsp_data[17]", "vic_rsp_data[18]", "vic_rsp_data[19]", "vic_rsp_data[20]", "vic_rsp_data[21]", "vic_rsp_data[22]", "vic_rsp_data[33]"]
+reason = "tag and parity bits of the victim result's old entry, which the bank does not need"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.50]
+output_ns = [0.0, 0.50]
+
+# shift: every port is timed against the 10 ns shift clock
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
