@@ -118,6 +118,7 @@ FORCE:
 
 include mk/ci.mk
 include mk/docs.mk
+include mk/checks.mk
 
 # protocol models, outside CI
 model:

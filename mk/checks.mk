@@ -12,7 +12,7 @@ endef
 
 .PHONY: checks check-x check-scan check-scan-bad check-timing-flat check-timing-flat-bad check-slvt check-channels traces check-traces check-eq
 
-checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat
+checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop
 
 # unknown control outputs after reset
 check-x:
@@ -129,3 +129,11 @@ check-eq:
 	! $(call check_equivalence,bad,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/bad,$(BAD_RTL)/candidate_priority.patch)
 	$(call check_equivalence,synth,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/synth)
 	$(call check_equivalence,place,$(BUILD)/ksf_bank/place.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/place)
+
+# setup reserve of the bank's issue loop at SS, for the ECO to spend
+check-issue-loop: $(BUILD)/ksf_bank/final.odb
+	@mkdir -p $(CHECKS)/issue_loop
+	! RESULTS=$(BUILD)/ksf_bank SDC=tests/cases/issue_loop_bad.sdc sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/bad.log 2>&1
+	RESULTS=$(BUILD)/ksf_bank SDC=constraints/ksf_bank.sdc sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/ksf_bank.log 2>&1
+	@grep "issue loop:" $(CHECKS)/issue_loop/ksf_bank.log
+.PHONY: check-issue-loop
