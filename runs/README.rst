@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a run that decided something. Times are at SS for setup and at the worst of SS and FF for hold, in ps. Overflow is the global router's, DRC the router's markers on the routed database. Area is the standard-cell area without fill and taps, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - first synthesis
+     - both
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - bank 5,933 with SRAMs, top 6,699
+     - ``r01_first_synthesis.rst``
+   * - bank, first pass
+     - ``ksf_bank``
+     - routed, filled
+     - +90.2
+     - 0
+     - +0.99
+     - 0
+     - 0 (10 before the south strip)
+     - 2,679
+     - ``r02_bank_first_pass.rst``
+   * - top, first placement
+     - ``kestrel_sf``
+     - placement
+     - -84.2
+     - -1,170
+     -
+     -
+     -
+     - 6,695 (synthesis)
+     - ``r03_top_first_place.rst``
+   * - both levels to GDS
+     - both
+     - GDS, views
+     - bank +73.0, top +7.7
+     - 0
+     - bank +13.2, top +1.55
+     - 0 after detailed routing
+     - 0
+     - bank 3,687
+     - ``r04_both_levels_gds.rst``
+   * - bank sign-off, first full run
+     - ``ksf_bank``
+     - sign-off
+     - +74.1
+     - 0
+     - +12.8
+     -
+     - 0 (deck)
+     - 3,687
+     - ``r05_bank_signoff.rst``
