@@ -1,7 +1,7 @@
 Kestrel-SF design review
 ========================
 
-Each finding against the plan is listed with the case that fails, its severity, the fix that the specification now carries, and the testbench run or model that covers it. Testbench run names are placeholders until the testbench is written. The models are ``model/ksf_messages.m`` and ``model/ksf_pipeline.m``, which ``make -C model`` runs together with one variant of each model per fix, in which the fix is undone and the model must report an error.
+Each finding against the plan is listed with the case that fails, its severity, the fix that the specification now carries, and the testbench run or model that covers it. Testbench runs are named by their plusargs, followed by the task or phase inside the run. The models are ``model/ksf_messages.m`` and ``model/ksf_pipeline.m``, which ``make -C model`` runs together with one variant of each model per fix, in which the fix is undone and the model must report an error.
 
 Plan findings
 -------------
@@ -19,42 +19,42 @@ Plan findings
      - Uniform addresses nearly always miss. Once every set has spilled, every miss reads its victim row, so each victim bank gets 1.0 reads and 0.33 spill writes per cycle on one port, which limits the slice to about 1.5 lookups per cycle.
      - high
      - The replacement word keeps a valid bit and a 10-bit partial tag for each victim way and a victim LRU bit. A miss reads the victim bank only on a partial-tag match, and a spill costs one read and one write (about 0.67 accesses per cycle for a pair of banks).
-     - ``+test=workload`` (``lookups_per_cycle`` of 2.0 after every set has spilled, ``victim_port_busy_pct``)
+     - ``test=workload,seed=1``, task ``test_workload`` (``lookups_per_cycle`` of 2.0 after every set has spilled, ``victim_port_busy_pct``)
    * - R2
      - The 256x128 victim macro has no write mask. Banks 0 and 1 spill into set 17 four cycles apart, and the second write restores bank 0's half from its stale copy, so the first spilled entry and its back-invalidation are lost.
      - high
      - ``ksf_victim`` owns every read-merge-write, and a row is busy for both banks from its read to its write.
-     - ``+test=victim_row_two_banks``, ``ksf_pipeline`` (two banks spill into one row), variant ``ROW_BUSY``
+     - ``test=eviction_order,seed=6``, task ``victim_row_two_banks`` and the shared victim row phase of ``test_eviction_order``, ``ksf_pipeline`` (two banks spill into one row), variant ``ROW_BUSY``
    * - R3
      - A victim-bound operation holds its in-flight entry from edge 3 to about edge 12. With every miss victim-bound, a bank needs about 4.75 of its five entries, and the slice falls to 1.7 to 1.9 lookups per cycle.
      - high
      - The bank picks the spill way from its partial tags, posts the spill and releases the entry at write-back. Only a partial-tag match holds an entry across the round trip, so five entries remain enough.
-     - ``+test=workload``, ``ksf_pipeline`` (five entries, no deadlock)
+     - ``test=workload,seed=1``, task ``test_workload``, ``ksf_pipeline`` (five entries, no deadlock)
    * - R4
      - With an 8-entry input queue and in-order ports, a bank that receives two requests in a cycle stalls the ports 9 to 18 times in 10,000 cycles at a third modifying, so the slice reaches about 1.998 lookups per cycle.
      - medium
      - The input queue has 16 entries, and the route stage stops by a free count that includes the requests in its own register.
-     - ``+test=workload`` (also prints the highest input-queue occupancy)
+     - ``test=workload,seed=1``, task ``test_workload`` (also prints the most outstanding requests of each port, which bounds the queues' occupancy)
    * - R5
      - Two requests per cycle cannot be compared with 32 queued back-invalidations through the queue's one read port, which the link also needs. An eviction decided at cycle c reaches the queue at c+2, so a request to its sector routed at c+1 passes unchecked.
      - high
      - A flop table of sector keys in ``ksf_route`` holds every back-invalidation from the cycle in which ``ksf_victim`` produces it until it leaves on the link (32 entries for the queue and 4 for words in transit).
-     - ``+test=sector_wait`` (a request to the evicted sector at each cycle from c+1 to c+4), ``ksf_messages``, ``ksf_pipeline``
+     - ``test=eviction_order,seed=6``, task ``eviction_trial`` (a request to the evicted sector at each cycle from c+1 to c+4), ``ksf_messages``, ``ksf_pipeline``
    * - R6
      - A request on port 0 to bank 1, set 9 is held by a sector match. A request on port 1 to the same set one cycle later is not held and is served first.
      - medium
      - While any request is held, the route stage holds both ports.
-     - ``+test=port_order_held`` (the models take one route queue in acceptance order and do not cover it)
+     - ``test=eviction_order,seed=6``, sector hold phase of ``test_eviction_order`` (the models take one route queue in acceptance order and do not cover it)
    * - R7
      - Moves were issue candidates held by the walk hold until every bank had finished the set, inserts included, so the walk deadlocked. Exempting moves alone lets a move reach bank 1 before bank 1's own walk read of the set, which then sends the moved entry back with a wrong address.
      - high
      - Moves are exempt from the walk hold, and a move into set s is sent only after the destination bank's own walk read of s has completed.
-     - ``+test=walk_replay_full``, ``ksf_messages``, ``ksf_pipeline``, variant ``MOVE_AFTER_WALK_READ``
+     - ``test=walk,seed=4``, sets 40 and 41 of ``test_walk`` and task ``walk_move_spill_victim``, ``ksf_messages``, ``ksf_pipeline``, variant ``MOVE_AFTER_WALK_READ``
    * - R8
      - ``rst_n`` falls just before an edge at which ``req0_valid`` and ``req0_ready`` are high. The fabric retires the request and the port register is reset on that edge, and ``apb_pready`` does the same on ``apb_rst_n``. A credit counter reset to its full count while back-invalidations are unreturned lets the slice send more words than the layer can hold.
      - high
      - Port outputs are lowered before the logic behind them resets (see case 5). The credit counter starts at 0 after a core reset, and the layer grants its free entries again (see case 4).
-     - ``+test=reset_phase_sweep``, ``+test=apb_reset_phase_sweep``, ``+test=credit_reset``, ``ksf_messages``
+     - ``test=reset_core,seed=7``, transfer phase sweep of ``test_reset_core``, ``test=reset_apb,seed=8``, task ``apb_reset_phase``, ``test=bi_queue,seed=5``, task ``credit_reset``, ``ksf_messages``
    * - R9
      - The farthest top sinks lie about 570 um from the clock entry at the southwest corner and need about 350 ps at SS, over the 300 ps planned for the trunk.
      - medium
@@ -77,26 +77,26 @@ Later cases
      - P spills over line X in set s, and Q for X follows one cycle later. Q has passed the sector check before the back-invalidation of X exists, so without a hold in the bank it is applied and answered before that back-invalidation leaves.
      - high
      - A candidate is not issued while its set has an unresolved spill of this bank, and the spill is unresolved from the write-back that releases P's in-flight entry until ``spill_done``. The sector table covers the requests that are routed later.
-     - ``+test=spill_then_same_line``, ``ksf_pipeline``, variants ``SPILL_HOLD_AT_WB`` and ``SPILL_HOLD``
+     - ``test=spill_hold,seed=12``, task ``spill_then_same_line``, ``ksf_pipeline``, variants ``SPILL_HOLD_AT_WB`` and ``SPILL_HOLD``
    * - 2
      - During a walk, a spill evicts an entry that was moved into the bank. The victim bank rebuilds its address with the old bank masks and back-invalidates a line that was never held.
      - high
      - Each spill carries a mask select for the old entry of its victim way. The bank sends the new masks once its own walk read of the set has removed the movers, and the old masks before.
-     - ``+test=walk_evict_moved``, ``ksf_pipeline``, variants ``MASK_SELECT`` of both models
+     - ``test=walk,seed=4``, task ``walk_evict_moved``, ``ksf_pipeline``, variants ``MASK_SELECT`` of both models
    * - 3
      - A move is inserted into a full set and spills into a victim way while the walk read of that set is still removing a mover from it. The walk result then clears the valid bit that the spill has just set, and the spilled entry is lost to the bank.
      - high
      - The walk keeps its in-flight entry until the victim result has returned and the replacement word is written. The move-out buffer has 10 entries, one for each main and victim way of a set.
-     - ``+test=walk_move_spill_victim``, ``ksf_pipeline``, variants ``WALK_HOLDS_ENTRY`` of both models
+     - ``test=walk,seed=4``, task ``walk_move_spill_victim``, ``ksf_pipeline``, variants ``WALK_HOLDS_ENTRY`` of both models
    * - 4
      - After a core reset the slice's credit counter is 0, but the die-to-die layer cannot tell when to grant its free entries again. If it keeps its old grants the link stops, and if it grants during the reset the credits are lost.
      - high
      - The new output ``bi_link_up`` is low while the core is in reset. The layer voids its grants while it is low and grants its free entries after it rises.
-     - ``+test=credit_reset``, ``ksf_messages``, variant ``LINK_UP``
+     - ``test=bi_queue,seed=5``, task ``credit_reset``, ``ksf_messages``, variant ``LINK_UP``
    * - 5
      - With assertion asynchronous, ``rst_n`` falls just before an edge at which a handshake completes, and the register behind the port is reset on that edge, so the transfer is lost.
      - high
      - The reset is synchronized for assertion as well as release. The port outputs fall at the synchronizer's output, two edges before the rest of the core is reset, so no port accepts a transfer that the logic then discards.
-     - ``+test=reset_phase_sweep``, ``+test=apb_reset_phase_sweep`` (not modelled)
+     - ``test=reset_core,seed=7``, transfer phase sweep of ``test_reset_core``, ``test=reset_apb,seed=8``, task ``apb_reset_phase`` (not modelled)
 
-The models also found two cases that the specification leaves open. Both are described in the Kestrel-SF protocol models document and listed with their directed tests in ``tests/cases/model_counterexamples.rst``.
+The models also found two cases that the specification leaves open. Both are described in the Kestrel-SF protocol models document and listed with their directed tests among the model cases in the test inputs.

@@ -9,7 +9,7 @@ module kestrel_sf_tb;
   localparam bit [2:0] RELEASE = 3'd3;
   localparam bit [31:0] ID_VALUE = 32'h4B534601;
 
-  typedef enum int {GEN_NONE, GEN_UNIFORM, GEN_POOL} generator_t;
+  typedef enum int {GEN_NONE, GEN_UNIFORM, GEN_POOL, GEN_SWEEP} generator_t;
 
   typedef struct {
     bit [63:0] word;
@@ -109,10 +109,13 @@ module kestrel_sf_tb;
   int alloc_pct = 34;
   int gap_pct = 0;
   int set_limit = 0;
+  bit [7:0] sweep_set = 0;
+  bit requested [bit [30:0]];
 
   // die-to-die layer
   bit credit_enable = 1;
   bit credit_while_down = 0;
+  int credit_grants = 0;
   int hold_min = 2;
   int hold_max = 6;
   int granted_unused = 0;
@@ -202,6 +205,10 @@ module kestrel_sf_tb;
       addr = 31'($urandom());
       if (set_limit > 0) addr = line_in(addr[9:8], 8'($urandom_range(set_limit - 1)), addr[30:10]);
     end
+    else if (generator == GEN_SWEEP) begin
+      addr = line_in(2'($urandom()), sweep_set, 21'($urandom_range(7)) | 21'($urandom_range(1)) << 20);
+      sweep_set++;
+    end
     else addr = pool[$urandom_range(pool.size() - 1)];
     op = random_op();
     if (bad_pct > 0 && $urandom_range(99) < bad_pct) begin
@@ -256,7 +263,7 @@ module kestrel_sf_tb;
       granted_unused = 0;
       link_up_count = 0;
     end else if (link_up_count < 1000) link_up_count++;
-    if (bi_valid) begin
+    if (core_reset_acted && bi_valid) begin
       bi_record_t r;
       if (!bi_link_up) fail("back-invalidation word while bi_link_up is low");
       if (granted_unused <= 0) fail("back-invalidation word sent without a credit");
@@ -275,7 +282,7 @@ module kestrel_sf_tb;
       if (stalled[p] && !in_reset_window && !(core_episode && cycle >= core_fall_edge) &&
           (!rsp_valid[p] || rsp_data[p] != stalled_data[p]))
         fail($sformatf("port %0d response valid or data changed before its handshake", p));
-      if (rsp_valid[p] && rsp_ready[p]) begin
+      if (core_reset_acted && rsp_valid[p] && rsp_ready[p]) begin
         bit [11:0] txid = rsp_data[p][11:0];
         if (tag_of_txid[p].exists(txid)) begin
           response_edge[tag_of_txid[p][txid]] = e;
@@ -296,6 +303,7 @@ module kestrel_sf_tb;
           tag_of_txid[p][current[p].word[48:37]] = current[p].tag;
         end
         model.accept(p[0], current[p].word, e);
+        requested[current[p].word[30:0]] = 1;
         if (e == first_ready_edge) first_ready_accepts++;
         fired[p] = 1;
         if (model.outstanding(p) > max_outstanding[p]) max_outstanding[p] = model.outstanding(p);
@@ -330,8 +338,10 @@ module kestrel_sf_tb;
     end
 
     while (entry_release.size() > 0 && entry_release[0] <= cycle) void'(entry_release.pop_front());
-    if (bi_link_up && link_up_count >= 2)
-      bi_credit = credit_enable && (32 - entry_release.size() - granted_unused > 0);
+    if (bi_link_up && link_up_count >= 2) begin
+      bi_credit = (credit_enable || credit_grants > 0) && (32 - entry_release.size() - granted_unused > 0);
+      if (bi_credit && !credit_enable) credit_grants--;
+    end
     else bi_credit = !bi_link_up && credit_while_down && $urandom_range(1);
   endtask
 
@@ -875,6 +885,12 @@ module kestrel_sf_tb;
     tick(200);
     wait_quiet();
     sweep_tracked();
+
+    walk_evict_moved();
+    walk_route_held();
+    walk_move_spill_victim();
+    for (int offset = 8; offset <= 20; offset += 3)
+      for (int spill = 0; spill < 2; spill++) walk_behind_replay(offset, spill[0]);
   endtask
 
   task automatic test_bi_queue();
@@ -945,6 +961,7 @@ module kestrel_sf_tb;
     tick(1500);
     wait_quiet();
     sweep_tracked();
+    credit_reset();
   endtask
 
   // spill over a full set, then requests to the victim lines at an offset after the spill
@@ -1076,6 +1093,7 @@ module kestrel_sf_tb;
       if (response_word[r1[v]][19:12] != 8'h08 || response_word[r1[v]][21:20] != 2)
         fail("port 1 request overtook the held port 0 request to the same line");
     sweep_tracked();
+    victim_row_two_banks();
   endtask
 
   task automatic reset_mid_traffic(int low, real phase);
@@ -1335,8 +1353,6 @@ module kestrel_sf_tb;
     int w;
     int t;
     bit [47:0] r;
-    bit [7:0] presence;
-    bit [1:0] state;
     w = image_find(image, addr);
     t = send(port, addr, op, src);
     wait_response(t);
@@ -1344,6 +1360,16 @@ module kestrel_sf_tb;
     if (r[22] != (w >= 0) || r[23] != (w >= 8))
       fail($sformatf("replacement: %08x op %0d answered hit %0d victim %0d, expected way %0d", addr, op, r[22],
                      r[23], w));
+    image_step(image, expected, addr, op, src);
+  endtask
+
+  // the image after one request, with its eviction appended to expected
+  task automatic image_step(inout set_image_t image, inout bi_record_t expected [$], input bit [30:0] addr,
+                            input bit [2:0] op, input bit [2:0] src);
+    int w;
+    bit [7:0] presence;
+    bit [1:0] state;
+    w = image_find(image, addr);
     if (w >= 8) image.victim_lru = w == 8;
     if (w >= 0) begin
       if (w < 8 && op inside {READ_SHARED, READ_EXCL}) image.plru = plru_touch(image.plru, 3'(w));
@@ -1571,11 +1597,502 @@ module kestrel_sf_tb;
     start_up();
     for (int b = 0; b < 4; b++)
       for (int offset = 0; offset <= 6; offset++) held_eviction_trial(2'(b), 8'(30 + 7 * b + offset), offset);
+    for (int offset = 2; offset <= 4; offset++)
+      for (int sector = 0; sector < 2; sector++) spill_then_same_line(offset, sector[0]);
     core_reset(16, 0.5);
     credit_enable = 1;
     wait_ready();
     reset_then_walk();
     sweep_tracked();
+  endtask
+
+  // directed cases from the protocol models
+  bit ptag_used [bit [9:0]];
+
+  // a line with a partial tag of its own, moving under MASK8 = 0x100000 when mover is set
+  function automatic bit [30:0] case_line(bit [1:0] bank, bit [7:0] set, bit mover = 0);
+    bit [20:0] tag;
+    do tag = fresh_tag(21'h100000, mover ? 21'h100000 : 21'h0);
+    while (ptag_used.exists(tag[9:0]));
+    ptag_used[tag[9:0]] = 1;
+    return line_in(bank, set, tag);
+  endfunction
+
+  function automatic void image_clear(inout set_image_t image);
+    for (int w = 0; w < 10; w++) begin
+      image.line[w] = 0;
+      image.presence[w] = 0;
+      image.state[w] = 0;
+    end
+    image.plru = 0;
+    image.victim_lru = 0;
+  endfunction
+
+  // READ_SHARED from chiplet 0, one line at a time
+  task automatic image_fill(inout set_image_t image, inout bi_record_t expected [$], input bit [30:0] lines [$]);
+    foreach (lines[i]) replace_step(image, expected, lines[i], READ_SHARED, 3'd0, i % 2);
+  endtask
+
+  function automatic int bi_count_since(longint since);
+    int n = 0;
+    foreach (bi_log[i]) if (bi_log[i].edge_number >= since) n++;
+    return n;
+  endfunction
+
+  // words since an edge against predicted evictions, in any order
+  function automatic void expect_words(string name, longint since, bi_record_t expected [$]);
+    bit matched [int];
+    int n = 0;
+    foreach (bi_log[i]) begin
+      int k = -1;
+      if (bi_log[i].edge_number < since) continue;
+      n++;
+      foreach (expected[j])
+        if (k < 0 && !matched.exists(j) && bi_log[i].word[40:0] == expected[j].word[40:0]) k = j;
+      if (k < 0) fail($sformatf("%s: back-invalidation %014x was not expected", name, bi_log[i].word));
+      matched[k] = 1;
+    end
+    if (n != expected.size())
+      fail($sformatf("%s: %0d back-invalidations, expected %0d", name, n, expected.size()));
+  endfunction
+
+  task automatic lookup_expect(string name, bit [30:0] addr, bit hit, bit victim, bit [7:0] presence,
+                               input int port = 0, input bit [2:0] op = LOOKUP, input bit [2:0] src = 3'd0);
+    int t = send(port, addr, op, src);
+    bit [47:0] r;
+    wait_response(t);
+    r = response_word[t];
+    if (r[22] != hit || (hit && (r[23] != victim || r[19:12] != presence)))
+      fail($sformatf("%s: %08x answered hit %0d victim %0d presence %02x, expected hit %0d victim %0d presence %02x",
+                     name, addr, r[22], r[23], r[19:12], hit, victim, presence));
+  endtask
+
+  // bank 1 and bank 0 spill into victim row 17 with the link stopped, then a request for X, the
+  // line that bank 0 evicts, or for a line of its sector
+  task automatic spill_then_same_line(int offset, bit sector);
+    set_image_t image [2];
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    bit [30:0] spill [2];
+    bit [30:0] x;
+    bit [30:0] target;
+    bit [47:0] r;
+    longint e;
+    longint since;
+    longint bi_x;
+    int q;
+    int late;
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    ptag_used.delete();
+    for (int b = 0; b < 2; b++) begin
+      image_clear(image[b]);
+      lines.delete();
+      for (int i = 0; i < 10; i++) lines.push_back(case_line(2'(b), 8'd17));
+      image_fill(image[b], expected, lines);
+    end
+    wait_quiet();
+    if (expected.size() != 0) fail("spill_then_same_line: filling set 17 evicted a line");
+
+    for (int b = 1; b >= 0; b--) begin
+      spill[b] = case_line(2'(b), 8'd17);
+      image_step(image[b], evicted, spill[b], READ_SHARED, 3'd0);
+    end
+    x = evicted[1].word[30:0];
+    target = sector ? {x[30:4], x[3:0] ^ 4'h5} : x;
+    tick(4);
+    since = cycle;
+    e = cycle + 4;
+    void'(send(1, spill[1], READ_SHARED, 3'd0, e));
+    void'(send(0, spill[0], READ_SHARED, 3'd0, e + 1));
+    q = send(0, target, READ_SHARED, 3'd1, e + offset);
+    // by e+30 the word for X is queued, so a request to its sector must wait for it
+    if (sector) late = send(1, {x[30:4], x[3:0] ^ 4'ha}, READ_SHARED, 3'd1, e + 30);
+    while (cycle < e + 40) tick();
+    if (bi_count_since(since) != 0) fail("spill_then_same_line: back-invalidation before the credits");
+
+    credit_grants = 2;
+    wait_response(q);
+    if (sector) wait_response(late);
+    while (bi_count_since(since) < 2 && cycle < e + 200) tick();
+    bi_x = bi_edge_of(x, since);
+    if (bi_x < 0) fail($sformatf("spill_then_same_line: no back-invalidation of X %08x", x));
+    foreach (bi_log[i])
+      if (bi_log[i].edge_number == bi_x && !bi_log[i].word[31])
+        fail("spill_then_same_line: the word for X does not list chiplet 0");
+    r = response_word[q];
+    if (!sector && (r[22] || r[19:12] != 0 || r[21:20] != 0))
+      fail($sformatf("spill_then_same_line offset %0d: X answered hit %0d presence %02x state %0d", offset, r[22],
+                     r[19:12], r[21:20]));
+    // a sector request accepted before the word is queued may pass it
+    if (!sector && response_edge[q] < bi_x)
+      fail($sformatf("spill_then_same_line offset %0d: response for X at edge %0d, word for X at %0d", offset,
+                     response_edge[q], bi_x));
+    if (sector) begin
+      $display("spill_then_same_line offset %0d: sector request accepted at edge %0d answered at %0d, word for X at %0d",
+               offset, accept_edge[q], response_edge[q], bi_x);
+      if (response_edge[late] < bi_x)
+        fail($sformatf("spill_then_same_line offset %0d: sector request at e+30 answered at edge %0d, word for X at %0d",
+                       offset, response_edge[late], bi_x));
+    end
+    wait_quiet();
+  endtask
+
+  // banks 0 and 1 spill over their victim ways of row 17 at 0, 1, 2 and 4 edges apart
+  task automatic victim_row_two_banks();
+    set_image_t image [2];
+    bi_record_t expected [$];
+    bit [30:0] lines [$];
+    int gaps [4] = '{0, 1, 2, 4};
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.45);
+    wait_ready();
+    ptag_used.delete();
+    for (int b = 0; b < 2; b++) begin
+      image_clear(image[b]);
+      lines.delete();
+      for (int i = 0; i < 10; i++) lines.push_back(case_line(2'(b), 8'd17));
+      image_fill(image[b], expected, lines);
+    end
+    wait_quiet();
+    foreach (gaps[g]) begin
+      bit [30:0] spilled [2];
+      bit [30:0] a [2];
+      longint since;
+      longint base;
+      expected.delete();
+      for (int b = 0; b < 2; b++) begin
+        a[b] = case_line(2'(b), 8'd17);
+        spilled[b] = image[b].line[plru_way(image[b].plru)];
+        image_step(image[b], expected, a[b], READ_SHARED, 3'd0);
+      end
+      tick(4);
+      since = cycle;
+      base = cycle + 3;
+      void'(send(0, a[0], READ_SHARED, 3'd0, base));
+      void'(send(1, a[1], READ_SHARED, 3'd0, base + gaps[g]));
+      wait_quiet();
+      expect_words($sformatf("victim_row_two_banks gap %0d", gaps[g]), since, expected);
+      for (int b = 0; b < 2; b++) begin
+        bi_record_t none [$];
+        lookup_expect($sformatf("victim_row_two_banks gap %0d bank %0d", gaps[g], b), spilled[b], 1, 1, 8'h01, b);
+        image_step(image[b], none, spilled[b], LOOKUP, 3'd0);
+      end
+    end
+  endtask
+
+  // evictions of moved entries in walked set 3 and of a mover in set 200 before it is walked
+  task automatic walk_evict_moved();
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] movers [$];
+    bit [30:0] lines [$];
+    bit [30:0] a;
+    bit [31:0] status;
+    longint since;
+    longint start;
+    int moved;
+    int t;
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.4);
+    wait_ready();
+    ptag_used.delete();
+    if (model.masks[8] != 0) fail("walk_evict_moved: MASK8 is not 0 at the start");
+    image_clear(image);
+    for (int i = 0; i < 10; i++) movers.push_back(case_line(2'd0, 8'd3, 1));
+    image_fill(image, expected, movers);
+    image_clear(image);
+    for (int i = 0; i < 8; i++) lines.push_back(case_line(2'd1, 8'd3, 0));
+    image_fill(image, expected, lines);
+    image_clear(image);
+    lines.delete();
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd0, 8'd200, 1));
+    image_fill(image, expected, lines);
+    wait_quiet();
+    since = cycle;
+
+    model.start_walk(21'h100000, 0);
+    apb_write(12'h030, 32'h100000);
+    apb_write(12'h004, 1);
+    do apb_read(12'h008, status);
+    while (!status[1] && cycle - since < 2000);
+    if (!status[1]) fail("walk_evict_moved: walk_busy did not rise");
+
+    // a mover of set 200, ahead of the pointer
+    a = case_line(2'd0, 8'd200, 0);
+    image_step(image, evicted, a, READ_SHARED, 3'd0);
+    t = send(0, a, READ_SHARED, 3'd0);
+    wait_response(t);
+    tick(20);
+    apb_read(12'h008, status);
+    $display("walk_evict_moved: set 200 evicted %08x with walk_set %0d busy %0d", evicted[0].word[30:0],
+             status[16:8], status[1]);
+    if (bi_edge_of(evicted[0].word[30:0], since) < 0)
+      fail($sformatf("walk_evict_moved: no back-invalidation of %08x from set 200", evicted[0].word[30:0]));
+
+    // moved entries of set 3, once the pointer has passed it
+    do apb_read(12'h008, status);
+    while (status[1] && status[16:8] <= 3);
+    if (!status[1]) fail("walk_evict_moved: walk ended before set 3 could be evicted");
+    moved = 0;
+    start = cycle;
+    for (int i = 0; i < 16 && moved < 2; i++) begin
+      t = send(i % 2, case_line(2'd1, 8'd3, 0), READ_SHARED, 3'd0);
+      wait_response(t);
+      tick(30);
+      moved = count_bi(start, movers);
+    end
+    apb_read(12'h008, status);
+    $display("walk_evict_moved: %0d moved entries of set 3 evicted, walk_set %0d busy %0d", moved,
+             status[16:8], status[1]);
+    if (moved < 2) fail("walk_evict_moved: moved entries of set 3 were not evicted");
+    wait_walk_done(4000);
+    model.end_walk();
+    wait_quiet();
+    foreach (bi_log[i])
+      if (bi_log[i].edge_number >= since && !requested.exists(bi_log[i].word[30:0]))
+        fail($sformatf("walk_evict_moved: back-invalidation of %08x, never requested", bi_log[i].word[30:0]));
+  endtask
+
+  // both ports send to every set in turn while the walk runs
+  task automatic walk_route_held();
+    bit [31:0] status;
+    bit [30:0] mover;
+    longint start;
+    int t;
+    rsp_ready_pct = '{100, 100};
+    mover = case_line(2'd0, 8'd0, 1);
+    t = send(0, mover, READ_SHARED, 3'd0);
+    wait_response(t);
+    wait_quiet();
+    model.start_walk(0, 0);
+    apb_write(12'h030, 0);
+    sweep_set = 0;
+    alloc_pct = 25;
+    gap_pct = 0;
+    generator = GEN_SWEEP;
+    start = cycle;
+    apb_write(12'h004, 1);
+    do begin
+      apb_read(12'h008, status);
+      // the status is up to 16 APB cycles old
+      if (cycle - start > 256 * 40 + 8 * 20) fail("walk_route_held: walk_busy did not fall within 256 x 40 cycles");
+    end while (status[1] || status[2]);
+    $display("walk_route_held: walk done within %0d cycles", cycle - start);
+    generator = GEN_NONE;
+    model.end_walk();
+    wait_quiet();
+    t = send(0, mover, LOOKUP, 3'd0);
+    wait_response(t);
+    if (!response_word[t][22] && bi_edge_of(mover, start) < 0) fail("walk_route_held: the mover was lost");
+  endtask
+
+  // a spill queued ahead of the commit keeps the victim bank busy while bank 1 walks set 0
+  task automatic walk_move_spill_victim();
+    set_image_t image [2];
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [2][$];
+    bit [30:0] all [$];
+    bit [30:0] a;
+    bit [30:0] g;
+    bit [30:0] mover;
+    bit [30:0] spilled;
+    longint since;
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    ptag_used.delete();
+    if (model.masks[8] != 0) fail("walk_move_spill_victim: MASK8 is not 0 at the start");
+    a = case_line(2'd0, 8'd0, 1);
+    lines[0].push_back(a);
+    for (int i = 0; i < 7; i++) lines[0].push_back(case_line(2'd0, 8'd0, 0));
+    // ways 0 and 4 are spilled by the last two fills
+    for (int i = 0; i < 10; i++) lines[1].push_back(case_line(2'd1, 8'd0, i == 0 || i == 4));
+    for (int b = 0; b < 2; b++) begin
+      image_clear(image[b]);
+      image_fill(image[b], expected, lines[b]);
+      foreach (lines[b][i]) all.push_back(lines[b][i]);
+    end
+    wait_quiet();
+    if (!image[1].line[8][30] || !image[1].line[9][30])
+      fail("walk_move_spill_victim: bank 1 victim ways do not hold the movers");
+
+    g = case_line(2'd1, 8'd0, 0);
+    all.push_back(g);
+    image_step(image[1], evicted, g, READ_SHARED, 3'd0);
+    since = cycle;
+    model.start_walk(21'h100000, 0);
+    apb_write(12'h030, 32'h100000);
+    void'(send(1, g, READ_SHARED, 3'd0));
+    apb_write(12'h004, 1);
+    while (cycle < since + 100) tick();
+    credit_enable = 1;
+    wait_walk_done(4000);
+    model.end_walk();
+    wait_quiet();
+
+    // the walk reads take the movers out, then each is inserted as an allocating miss
+    for (int w = 0; w < 10; w++) begin
+      if (image[1].presence[w] != 0 && image[1].line[w][30]) begin
+        mover = image[1].line[w];
+        image[1].presence[w] = 0;
+      end
+      if (image[0].presence[w] != 0 && image[0].line[w][30]) image[0].presence[w] = 0;
+    end
+    spilled = image[1].line[plru_way(image[1].plru)];
+    image_step(image[1], evicted, a, READ_SHARED, 3'd0);
+    image_step(image[0], evicted, mover, READ_SHARED, 3'd0);
+    if (evicted.size() != 1) fail("walk_move_spill_victim: the moves were predicted to evict");
+    foreach (all[i]) begin
+      int w = image_find(image[0], all[i]);
+      if (w < 0) w = image_find(image[1], all[i]);
+      lookup_expect("walk_move_spill_victim", all[i], w >= 0, w >= 8, 8'h01, i % 2);
+    end
+    lookup_expect("walk_move_spill_victim spilled entry", spilled, 1, 1, 8'h01, 0, READ_SHARED, 3'd1);
+    expect_words("walk_move_spill_victim", since, evicted);
+  endtask
+
+  // B waits in the replay queue of bank 0 behind a victim lookup or an unresolved spill of set 0
+  // while the commit arrives
+  task automatic walk_behind_replay(int offset, bit spill);
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    bit [30:0] b;
+    bit [30:0] p;
+    bit [20:0] mask8;
+    bit [47:0] r [2];
+    longint since;
+    longint base;
+    int t [2];
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.3);
+    credit_enable = !spill;
+    wait_ready();
+    ptag_used.delete();
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd0, 8'd0, i == 4));
+    b = lines[4];
+    image_clear(image);
+    image_fill(image, expected, lines);
+    wait_quiet();
+    if (image.line[9] != b) fail("walk_behind_replay: B is not in victim way 1");
+    mask8 = model.masks[8] ^ 21'h100000;
+    model.start_walk(mask8, model.masks[9]);
+    apb_write(12'h030, 32'(mask8));
+    since = cycle;
+
+    // the CTRL write starts at the next APB edge
+    apb_wait(1);
+    base = cycle + 8 + offset;
+    // the spill stays unresolved until the credits return, so it goes well ahead of the commit
+    if (spill) begin
+      p = case_line(2'd0, 8'd0, 0);
+      image_step(image, evicted, p, READ_SHARED, 3'd0);
+      if (evicted[0].word[30:0] == b) fail("walk_behind_replay: the spill evicts B");
+      void'(send(0, p, READ_SHARED, 3'd2, cycle + 2));
+    end
+    t[0] = send(spill ? 1 : 0, b, READ_SHARED, 3'd1, base);
+    t[1] = send(spill ? 0 : 1, b, READ_SHARED, 3'd0, base + 1);
+    apb_write(12'h004, 1);
+    if (spill) begin
+      while (cycle < base + 100) tick();
+      credit_enable = 1;
+    end
+    wait_walk_done(4000);
+    model.end_walk();
+    wait_quiet();
+    for (int i = 0; i < 2; i++) begin
+      r[i] = response_word[t[i]];
+      if (!r[i][22] || r[i][19:12] != (i == 0 ? 8'h01 : 8'h03))
+        fail($sformatf("walk_behind_replay offset %0d spill %0d: request %0d for B answered hit %0d presence %02x",
+                       offset, spill, i, r[i][22], r[i][19:12]));
+    end
+    $display("walk_behind_replay offset %0d spill %0d: B accepted at %0d and %0d, answered at %0d and %0d", offset, spill,
+             accept_edge[t[0]] - base, accept_edge[t[1]] - base, response_edge[t[0]] - base, response_edge[t[1]] - base);
+    lookup_expect("walk_behind_replay", b, 1, 0, 8'h03, 1);
+    if (bi_edge_of(b, since) >= 0) fail("walk_behind_replay: back-invalidation of B");
+    expect_words("walk_behind_replay", since, evicted);
+  endtask
+
+  // credits held by the slice are void after a core reset, and down-link pulses count for nothing
+  task automatic credit_reset();
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t queued [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    bit [30:0] a;
+    longint since;
+    longint base;
+    longint link_edge;
+    rsp_ready_pct = '{100, 100};
+    core_reset(16, 0.6);
+    credit_enable = 1;
+    wait_ready();
+    ptag_used.delete();
+    image_clear(image);
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd2, 8'd9));
+    image_fill(image, expected, lines);
+    wait_quiet();
+    since = cycle;
+    for (int i = 0; i < 5; i++) replace_step(image, expected, case_line(2'd2, 8'd9), READ_SHARED, 3'd0, i % 2);
+    wait_quiet();
+    expect_words("credit_reset before the reset", since, expected);
+
+    // three evictions on their way when rst_n falls
+    base = cycle + 3;
+    for (int i = 0; i < 3; i++) begin
+      a = case_line(2'd2, 8'd9);
+      image_step(image, queued, a, READ_SHARED, 3'd0);
+      void'(send(i % 2, a, READ_SHARED, 3'd0, base + i / 2));
+    end
+    while (cycle < base + 1) tick();
+    credit_enable = 0;
+    credit_while_down = 1;
+    fork
+      core_reset(16, 0.5);
+      begin
+        @(negedge rst_n);
+        @(posedge clk);
+        #(period_ns * 0.3);
+        if (bi_link_up !== 1'b1) fail("credit_reset: bi_link_up fell at the first edge after rst_n fell");
+        @(posedge clk);
+        #(period_ns * 0.3);
+        if (bi_link_up !== 1'b0) fail("credit_reset: bi_link_up still high at the second edge after rst_n fell");
+      end
+    join
+    wait_ready();
+    credit_while_down = 0;
+    link_edge = link_up_edge;
+    foreach (queued[i])
+      if (bi_edge_of(queued[i].word[30:0], since) >= 0)
+        fail($sformatf("credit_reset: queued back-invalidation of %08x left", queued[i].word[30:0]));
+
+    // one eviction after the link is up, with no credit granted yet
+    ptag_used.delete();
+    image_clear(image);
+    lines.delete();
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd1, 8'd9));
+    image_fill(image, expected, lines);
+    replace_step(image, evicted, case_line(2'd1, 8'd9), READ_SHARED, 3'd0, 0);
+    base = cycle;
+    while (cycle < base + 50) tick();
+    if (bi_count_since(link_edge) != 0) fail("credit_reset: back-invalidation before the first credit");
+    credit_grants = 1;
+    while (cycle < base + 150) tick();
+    expect_words("credit_reset after the reset", link_edge, evicted);
+    foreach (bi_log[i])
+      if (bi_log[i].edge_number >= link_edge && bi_log[i].word[44:41] != 0)
+        fail($sformatf("credit_reset: first word after the reset has seq %0d", bi_log[i].word[44:41]));
+    credit_enable = 1;
+    wait_quiet();
   endtask
 
   initial begin : watchdog
