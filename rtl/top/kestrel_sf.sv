@@ -114,6 +114,7 @@ module kestrel_sf
   logic [20:0]     old_bank_mask [2];
   logic [20:0]     new_bank_mask [2];
   logic [20:0]     staged_mask [10];
+  logic [20:0]     commit_mask [10];
   logic [20:0]     active_mask [10];
   logic            commit_valid;
   logic            commit_refused;
@@ -193,7 +194,7 @@ module kestrel_sf
     .evict_key         (evict_key),
     .bi_leave          (bi_leave),
     .commit_valid      (commit_valid),
-    .staged_mask       (staged_mask),
+    .commit_mask       (commit_mask),
     .commit_refused    (commit_refused),
     .mask_clear        (mask_clear),
     .set_mask          (set_mask),
@@ -450,9 +451,11 @@ module kestrel_sf
     .apb_rst            (apb_core_rst),
     .scan_en            (scan_en),
     .commit_req         (commit_req),
+    .staged_mask        (staged_mask),
     .commit_ack_apb     (commit_ack_apb),
     .commit_refused_apb (commit_refused_apb),
     .commit_valid       (commit_valid),
+    .commit_mask        (commit_mask),
     .commit_refused     (commit_refused),
     .mask_clear         (mask_clear),
     .init_done          (all_init_done),

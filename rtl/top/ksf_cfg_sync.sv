@@ -7,11 +7,13 @@ module ksf_cfg_sync (
 
   // commit, APB side
   input  logic        commit_req,
+  input  logic [20:0] staged_mask [10],
   output logic        commit_ack_apb,
   output logic        commit_refused_apb,
 
   // commit, core side
   output logic        commit_valid,
+  output logic [20:0] commit_mask [10],
   input  logic        commit_refused,
   output logic        mask_clear,
 
@@ -37,8 +39,10 @@ module ksf_cfg_sync (
 
   // commit handshake
   logic commit_req_core;
+  logic commit_load;
   logic commit_ack;
   logic refused_hold;
+  logic mask_clk;
 
   ksf_sync #(.WIDTH(1)) u_commit_req_sync (
     .clk      (clk),
@@ -46,7 +50,28 @@ module ksf_cfg_sync (
     .sync_out (commit_req_core)
   );
 
-  assign commit_valid = commit_req_core & ~commit_ack;
+  // the staged masks are held while the request is high, so they are taken
+  // once on the synchronized request and decided on a cycle later
+  assign commit_load = commit_req_core & ~commit_ack & ~commit_valid;
+
+  ksf_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (commit_load),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    commit_mask <= staged_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      commit_valid <= 1'b0;
+    end else begin
+      commit_valid <= commit_load;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin

@@ -21,8 +21,13 @@ module ksf_reset_ctrl (
     stage2 <= stage1;
   end
 
-  // test mode passes the pin straight through so that resets are controllable
-  assign port_rst = scan_mode ? ~reset_n : sync_rst;
-  assign core_rst = scan_mode ? ~reset_n : stage2;
+  // test mode passes the pin straight through so that resets are controllable.
+  // the pin enters only through this kept gate, because a mux with a consensus
+  // term keeps a path from the pin that case analysis on scan_mode can't cut.
+  (* keep *) logic pin_rst;
+
+  assign pin_rst = scan_mode & ~reset_n;
+  assign port_rst = pin_rst | (~scan_mode & sync_rst);
+  assign core_rst = pin_rst | (~scan_mode & stage2);
 
 endmodule

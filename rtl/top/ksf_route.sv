@@ -39,7 +39,7 @@ module ksf_route
 
   // masks
   input  logic               commit_valid,
-  input  logic [20:0]        staged_mask [10],
+  input  logic [20:0]        commit_mask [10],
   output logic               commit_refused,
   input  logic               mask_clear,
   output logic [20:0]        set_mask [8],
@@ -111,8 +111,8 @@ module ksf_route
   end
 
   // a walk that starts under a held request rehashes its new bank
-  assign next_bank_mask[0] = walk_start ? staged_mask[8] : new_bank_mask[0];
-  assign next_bank_mask[1] = walk_start ? staged_mask[9] : new_bank_mask[1];
+  assign next_bank_mask[0] = walk_start ? commit_mask[8] : new_bank_mask[0];
+  assign next_bank_mask[1] = walk_start ? commit_mask[9] : new_bank_mask[1];
 
   // route register
   always_ff @(posedge clk) begin
@@ -121,7 +121,7 @@ module ksf_route
         route[p] <= route_next[p];
       end else if (walk_start && route[p].lane.status == STATUS_OK) begin
         for (int i = 0; i < 2; i++) begin
-          route[p].bank_new[i] <= hash_bit(route[p].raw_bank[i], route[p].lane.tag, staged_mask[8+i]);
+          route[p].bank_new[i] <= hash_bit(route[p].raw_bank[i], route[p].lane.tag, commit_mask[8+i]);
         end
       end
     end
@@ -411,7 +411,7 @@ module ksf_route
   always_comb begin
     set_masks_equal = 1'b1;
     for (int i = 0; i < 8; i++) begin
-      if (staged_mask[i] != set_mask[i]) set_masks_equal = 1'b0;
+      if (commit_mask[i] != set_mask[i]) set_masks_equal = 1'b0;
     end
     commit_refused = ~pristine & (~set_masks_equal | ~walk_ptr[8]);
   end
@@ -452,14 +452,14 @@ module ksf_route
     end else if (core_rst) begin
       old_bank_mask <= new_bank_mask;
     end else if (commit_valid & pristine) begin
-      for (int i = 0; i < 8; i++) set_mask[i] <= staged_mask[i];
-      old_bank_mask[0] <= staged_mask[8];
-      old_bank_mask[1] <= staged_mask[9];
-      new_bank_mask[0] <= staged_mask[8];
-      new_bank_mask[1] <= staged_mask[9];
+      for (int i = 0; i < 8; i++) set_mask[i] <= commit_mask[i];
+      old_bank_mask[0] <= commit_mask[8];
+      old_bank_mask[1] <= commit_mask[9];
+      new_bank_mask[0] <= commit_mask[8];
+      new_bank_mask[1] <= commit_mask[9];
     end else if (walk_start) begin
-      new_bank_mask[0] <= staged_mask[8];
-      new_bank_mask[1] <= staged_mask[9];
+      new_bank_mask[0] <= commit_mask[8];
+      new_bank_mask[1] <= commit_mask[9];
     end else if (walk_step & (walk_ptr == 9'd255)) begin
       old_bank_mask <= new_bank_mask;
     end
