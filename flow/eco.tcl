@@ -7,12 +7,24 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# setup at the slow corner alone
-# with one corner loaded the port budgets count from that corner's mean
-# clock arrival, as sign-off reads them, and the last picoseconds show.
+# setup first, at the slow corner
 set setup_margin 5
-repair_routed_timing -skip_hold -setup_margin $setup_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-check_wiring
+repair_routed setup $setup_margin $hold_margin $platform/rcx_patterns.rules
+
+# hold at both corners, then slew and capacitance
+# scan_en stays free, as in routing, so that hold is fixed on the scan paths
+# too. the port nets lose their dont_touch for this call alone, since some
+# reach their first buffer far from the port and only a buffer at the port
+# mends their slew. setup repair here takes out no buffer, so every port keeps one.
+unset_case_analysis [get_ports scan_en]
+set port_nets {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  if {[get_name $port] ni {scan_en scan_mode}} { lappend port_nets [get_nets -of_objects $port] }
+}
+unset_dont_touch $port_nets
+repair_routed all $setup_margin $hold_margin $platform/rcx_patterns.rules
+set_dont_touch $port_nets
+check_routed_wires
 check_antennas -report_file $results/antenna_eco.rpt
 
 write_db $results/eco.odb

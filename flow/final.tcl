@@ -27,7 +27,7 @@ write_sdc $results/final.sdc
 # the SRAMs and the register file have no layout of their own in the kit.
 set cell_layouts [lmap flavour {R L SL} { format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform $flavour }]
 foreach block $blocks { lappend cell_layouts $views/$block.gds }
-write_gds -tech $platform/KLayout/asap7.lyt -cells $cell_layouts -allow_empty {fake.*} $results/final.gds
+write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fake.*} $results/final.gds
 
 # extraction and reports
 # the kit has one set of extraction rules for every corner

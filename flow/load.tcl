@@ -5,6 +5,7 @@ set results $::env(RESULTS)
 set views $::env(VIEWS)
 set_thread_count $::env(THREADS)
 source flow/$level/settings.tcl
+source tools/layout_steps.tcl
 
 # corners, slow first
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "SS"}]

@@ -24,11 +24,11 @@ check_antennas -report_file $results/antenna_global.rpt
 
 # detailed route
 detailed_route -output_drc $results/route_drc.rpt
-check_wiring
+check_routed_wires
 
 # repair on extracted wires
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
-check_wiring
+repair_routed hold 0 $hold_margin $platform/rcx_patterns.rules
+check_routed_wires
 check_antennas -report_file $results/antenna.rpt
 
 estimate_parasitics -global_routing

@@ -24,7 +24,7 @@ set die_width [expr {$core_sites * $site_width}]
 set die_height [expr {$south_margin + $core_rows * $row_height}]
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space [list $south_margin 0 0 0]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 set die [$block getDieArea]
 set die_left [expr {double([$die xMin]) / $dbu}]
 set die_bottom [expr {double([$die yMin]) / $dbu}]

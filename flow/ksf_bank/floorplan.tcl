@@ -29,7 +29,7 @@ puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, u
   $std_area $macro_area $core_width $core_height [expr {($std_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t -rows $core_rows -sites $core_sites -core_space [list $south_margin 0 0 0]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+snap_tracks
 set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
