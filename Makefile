@@ -30,8 +30,8 @@ endef
 BANK_VIEWS = $(BUILD)/ksf_bank/views/ksf_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/ksf_bank/views/ksf_bank_$(corner).lib)
 HANDOFF = gds v spef sdc
 
-settings_ksf_bank = flow/load.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc
-settings_kestrel_sf = flow/load.tcl flow/kestrel_sf/settings.tcl constraints/kestrel_sf.sdc $(BANK_VIEWS)
+settings_ksf_bank = flow/load.tcl tools/layout_steps.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc
+settings_kestrel_sf = flow/load.tcl tools/layout_steps.tcl flow/kestrel_sf/settings.tcl constraints/kestrel_sf.sdc $(BANK_VIEWS)
 blocks_kestrel_sf = $(BUILD)/ksf_bank/views/ksf_bank.gds
 
 define level_rules
