@@ -487,19 +487,44 @@ Two lookups per cycle on uniform addresses bring each bank 0.5 operations per cy
 Floorplan
 ---------
 
-The top is a rectangle of about 415 x 155 um. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
+The top is a rectangle of 425.57 x 155.52 um: a west margin of 2.16 um, four bank pitches (the bank width and an 8 um channel, rounded to 0.432 um so that every bank's clock pin lands on an M5 track) and an east column of 48.4 um. It is 1.35 um of north margin, the bank's 130.68 um and a south strip of 23.49 um high. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
 
-A bank is a rectangle of about 84 x 130 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. The issue registers sit at the centroid of the five address-pin groups, and the input and replay queues between the spine and the south pins. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge.
+A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width is the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height. Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. The issue registers sit at the centroid of the five address-pin groups, and the input and replay queues between the spine and the south pins. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
 
 Clock tree
 ----------
 
-The clock enters at the top's southwest corner. The trunk runs along the south strip to a balanced tap below each bank's clock pin and to the east column. Insertion delay is at most 595 ps at SS at every register and SRAM clock pin, measured flat: about 250 ps from the port to each bank's clock pin and at most 250 ps inside a bank. The farthest top sinks, about 570 um from the corner, take about 350 ps and are balanced to the banks' registers. Skew stays within 100 ps over every register of the flat design. The SRAMs hang on the register tree.
+The clock enters at the top's southwest corner. The trunk runs along the south strip to a balanced tap below each bank's clock pin and to the east column. Insertion delay is at most 595 ps at SS at every register and SRAM clock pin, measured flat: about 250 ps from the port to each bank's clock pin and at most 250 ps inside a bank. The farthest top sinks, about 570 um from the corner, take about 350 ps and are balanced to the banks' registers. Skew stays within 100 ps over every register of the flat design. The SRAMs hang on the register tree: each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin. The first top tree is built by the tree builder with bounded skew and M5 wire values rather than as a hand-placed trunk, and it balances the top's registers to the banks' internal latency (bank clock pins at about 235 ps, top registers at 443 to 463 ps at SS).
 
 Power grid
 ----------
 
 The bank grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. The top adds M7 straps over the whole die, joined to the banks' M6 pins. The feed points are the die's upper grid landing on the M7 straps at its own pitch. Static drop stays within 3% per rail: 1% inside a bank and 2% at the top.
+
+Timing budgets
+--------------
+
+The bank's port budgets follow from the top floorplan. A register and 160 um of buffered wire take about 150 ps at SS, and the 350 um from the east column to ``u_bank0`` about 250 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank ports
+     - budget in func
+   * - inputs ``lane*_data``, ``move_mask``, ``rst``, ``bank_id``, ``vic_req_ready`` (registered at the top)
+     - 500 ps (40%)
+   * - inputs ``vic_rsp_*``, ``spill_done_*`` (registered in the east column)
+     - 600 ps (48%)
+   * - inputs ``lane*_valid``, ``move_in_*``, ``move_out_ready`` (after the route stage's decision)
+     - 750 ps (60%)
+   * - outputs ``rsp_*``, ``walk_read_done``, ``move_pending``, ``init_done``
+     - 500 ps (40%)
+   * - outputs ``vic_req_*``
+     - 600 ps (48%)
+   * - outputs ``lane_free``, ``move_in_free``, ``move_out_*`` (feed the route decision)
+     - 800 ps (64%)
+
+Scan ports take 500 ps in func and 2 ns in shift. The issue loop keeps at least 80 ps of setup slack at SS for the ECO to spend.
 
 Scan and clock gating
 ---------------------
