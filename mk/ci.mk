@@ -15,3 +15,13 @@ ci-flow: place-ksf_bank check-floorplan check-eq
 ci-early: place-ksf_bank synth-kestrel_sf
 	signoff run signoff/ksf_bank.toml --early $(BUILD)/ksf_bank/place.def --out $(SIGNOFF_CI)/ksf_bank.early -j 8
 	signoff run signoff/kestrel_sf.toml --early $(BUILD)/kestrel_sf/synth.v --out $(SIGNOFF_CI)/kestrel_sf.early -j 8
+
+# every level to GDS, sign-off of each, then the project's own checks;
+# the bank's run must come first, since the top's levels check reads it
+signoff: views
+	status=0; \
+	signoff run signoff/ksf_bank.toml -j 8 || status=1; \
+	signoff run signoff/kestrel_sf.toml -j 8 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+.PHONY: signoff

@@ -66,3 +66,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - 3,687
      - ``r05_bank_signoff.rst``
+   * - top crossings and ECO
+     - ``kestrel_sf``
+     - GDS
+     - +7.4
+     - 0
+     - +7.26
+     - 0 after detailed routing
+     - 0
+     -
+     - ``r06_top_crossings_eco.rst``
