@@ -76,3 +76,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0
      -
      - ``r06_top_crossings_eco.rst``
+   * - full sign-off, both levels
+     - both
+     - sign-off
+     - bank +74.1, top +7.4
+     - 0
+     - bank +12.8, top +7.3
+     -
+     - 0 (deck)
+     - bank 3,687
+     - ``r07_full_signoff.rst``
