@@ -8,35 +8,40 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS. The bank's full sign-off run ended with DRC, LVS, routing, equivalence, slack, clocks and electrical passing. Its failures are listed below and in `signoff/pending`. The top has not had a full sign-off run yet. The RTL is not frozen.
+The design is **not signed off**. Both levels have been taken to GDS and through a full sign-off run, on the layouts of commit 861085f. The bank fails only on its own mutant draw, and the top on three slew pins, static IR drop and the levels check that follows the bank's verdict. Every miss stands in `signoff/pending` with its figure, and `runs/r07_full_signoff.rst` has the report lines. The ECO revision has not been started.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| core clock, setup at SS | 1.25 ns | bank +74.1 ps, top +7.7 ps | bank: sign-off; top: layout flow |
-| hold at SS and FF, both modes | 0 ps | bank +12.8 ps (FF), top +1.5 ps (FF) | bank: sign-off; top: layout flow |
-| flat timing, func, SS setup and hold | 0 ps | +8.3 ps and +21.7 ps | `make check-timing-flat` |
-| insertion delay at SS, flat | 595 ps | 437 ps | `make check-timing-flat` |
-| skew over every register, flat | 100 ps | 60.2 ps | `make check-timing-flat` |
-| clock-pin slew at typical | 60 ps | bank 26 ps | bank: sign-off |
-| SLVT share of cells | 35% | bank 3.2%, top 5.9% | `make check-slvt` |
-| lookups per cycle, uniform addresses | 2.0 | 2.0 | bench, `workload` run |
-| uncontended bank hit | 10 cycles | 8 | bench, `latency` run |
-| uncontended victim hit | 14 cycles | 12 | bench, `latency` run |
-| scan chain length | 1,000 flops | 710 (bank), 758 (top) | `make check-scan` |
-| channels between banks | 12 um | 8.37 um | `make check-channels` |
-| bank starting utilization | 54% | 54.0% | `make check-floorplan` |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off at the top |
-| static IR drop | bank 1%, top 2% | not yet measured | |
-| placed cells | about 103,000 | 119,218 (4 x 20,710 + 36,378) | layout flow |
+RTL freeze: the RTL of commit 8b5eac1. From there on an RTL change needs a reason from a report, a review or a failing test. At freeze the bank has 16,093 cells after synthesis (5,680 registers) and 20,710 placed, the top 24,742 cells after synthesis and 35,321 placed of its own, so the slice places 118,161 cells. The bank's core is 85.37 x 130.14 um (482 rows) at 54.0% starting utilization, and the top's die 425.57 x 155.52 um (66,185 um2). The port traces of that RTL over every bench run are kept in `tests/cases/traces/` (`make traces`, `make check-traces`).
 
-Figures in the table come from the layout and sign-off runs of commit e875f6a, and the bench figures from the bench at commit 0a7ea2a with the same RTL. Timing that involves the SRAMs rests on their typical-only views and is an estimate.
+| target | limit | ``ksf_bank`` | ``kestrel_sf`` | source |
+|---|---|---|---|---|
+| setup slack at SS, 1.25 ns, both modes | 0 | +74.1 ps | +7.4 ps | sign-off |
+| hold slack at SS and FF, both modes | 0 | +12.8 ps | +7.3 ps | sign-off |
+| issue-loop reserve at SS | 80 ps | 80.7 ps | | `make check-issue-loop` |
+| flat timing, func, SS setup and hold | 0 | | +8.3 ps, +21.7 ps | `make check-timing-flat` |
+| insertion delay at SS, flat | 595 ps | | 437 ps | `make check-timing-flat` |
+| skew over every register, flat | 100 ps | | 60.2 ps | `make check-timing-flat` |
+| clock-pin slew at typical | 60 ps | 26 ps | 28 ps | sign-off |
+| slew, capacitance, fanout | Liberty and SDC | pass | 3 pins over slew | sign-off |
+| SLVT share of cells | 35% | 3.2% | 5.8% | `make check-slvt` |
+| static IR drop | 1% bank, 2% top | 0.37% | **3.28%** | sign-off |
+| DRC, LVS, routing | no marker | pass | pass | sign-off |
+| lookups per cycle, uniform addresses | 2.0 | | 2.0 | bench, `workload` |
+| uncontended bank hit | 10 cycles | | 8 | bench, `latency` |
+| uncontended victim hit | 14 cycles | | 12 | bench, `latency` |
+| coverage, lines and branches | 90% | | 99.0%, 98.6% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | **22 of 30**, pass | 30 of 30, 20 of 20 | sign-off |
+| scan chain length | 1,000 flops | 710 | 758 | `make check-scan` |
+| channels between banks | 12 um | | 8.37 um | `make check-channels` |
+| starting utilization of the bank | 54% | 54.0% | | `make check-floorplan` |
+| power at the workload (estimate) | | 31.1 mW | 32.6 mW | sign-off |
 
-Open items:
+The sign-off figures come from the runs recorded in `runs/signoff.csv` (commit 861085f), the bench figures from the same run, and the figures of the project's own checks from their runs on the same layouts. Timing that involves the SRAMs rests on their typical-only views, so it is an estimate.
 
-- The bank's bench does not build in the bank-level sign-off run (a code-generation fault of the simulator on one task of the bench), so bench, coverage, mutants, gate simulation, power and IR drop are not judged at the bank yet. The same bench builds and passes at the top.
-- Flat timing in shift mode cannot be read by the project's own check, because the timer holds the clock gates' output constant under `scan_en = 1`.
-- The top's clock-domain crossings need the masks captured by core registers before use, and its full sign-off run has not been made.
-- The ECO revision has not been started.
+Open items, besides those in `signoff/pending`:
+
+- The project's flat timing check cannot read shift mode, because the timer holds the clock gates' output constant under `scan_en = 1`. Each level's own sign-off run times shift and passes.
+- The top's clock tree is the tree builder's, balanced to the banks' latency, and not yet the hand-placed trunk of the specification.
+- The IR figure rests on the default feed points; the die's feed points are not modeled yet.
 
 ## Building
 
