@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
+
+# outline of the partition at 54% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 11100.0
+max = 11200.0
