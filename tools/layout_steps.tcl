@@ -9,7 +9,8 @@ proc check_routed_wires {} {
 }
 
 # repair on extracted wires of a routed database: setup alone, hold alone,
-# or all of setup, hold and design rules with every buffer kept
+# design rules in a mode whose setup is met, or all of setup, hold and design
+# rules with every buffer kept
 proc repair_routed {steps setup_margin hold_margin rules} {
   set extract [list -ext_model_file $rules]
   switch $steps {
@@ -18,6 +19,10 @@ proc repair_routed {steps setup_margin hold_margin rules} {
     }
     hold {
       repair_routed_timing -hold_margin $hold_margin -extract_args $extract
+    }
+    design {
+      repair_routed_timing -skip_hold -setup_margin $setup_margin \
+        -repair_args {-skip_buffer_removal -skip_remap} -extract_args $extract
     }
     all {
       repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
