@@ -83,7 +83,7 @@ Clocks and modes
 
 The clocks are asynchronous. Uncertainty is 40 ps for setup and 8 ps for hold in every mode. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation and 10% on the SRAMs, which have a typical view only. Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0 by case analysis, and ``shift`` holds both at 1.
 
-Port budgets count from the mean clock arrival at the port registers. Requests and response ready inputs have 560 ps of input delay, and responses and request ready outputs 500 ps of output delay. The link has 650 ps both ways. APB has 4 ns both ways on ``apb_clk``. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Scan ports are timed only in ``shift``, with 2 ns both ways.
+Port budgets count from the mean clock arrival at the port registers. Requests and response ready inputs have 560 ps of input delay, and responses and request ready outputs 500 ps of output delay. The link has 650 ps both ways. APB has 4 ns both ways on ``apb_clk``. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF. Scan ports have 500 ps both ways in ``func``, where they carry no traffic, and the tester's 2 ns both ways in ``shift``.
 
 Resets
 ------
@@ -499,7 +499,11 @@ The clock enters at the top's southwest corner. The trunk runs along the south s
 Power grid
 ----------
 
-The bank grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are its M6 straps. The top adds M7 straps over the whole die, joined to the banks' M6 pins. The feed points are the die's upper grid landing on the M7 straps at its own pitch. Static drop stays within 3% per rail: 1% inside a bank and 2% at the top.
+The bank grid uses M1 and M2 rails with M5 and M6 straps at 5.4 um, and its supply pins are its M6 straps. Each bank SRAM has M5 straps at 1.08 um over its M4 supply pins, which join every pin to each M6 strap that crosses the SRAM. At the 5.4 um pitch alone, the replacement SRAM's 4.3 mW reached the M6 pins through one or two M5 straps a rail.
+
+The top has the same rails and straps and adds M7 straps (0.544 um wide, a pair every 5.4 um) over the whole die, which land on the banks' M6 pins and on the top's own M6 straps. The victim SRAMs' M4 supply pins are reached by the M5 straps that cross them. The back-invalidation register file is only 6.08 um wide, so one M5 strap a rail would cross its eleven M4 pins, and the file's 6.5 mW would pass eleven single cuts. It has its own mesh of M5 straps at 1.08 um and M6 straps at 2.16 um, which the M7 straps above it feed.
+
+The die's upper grid is M8 straps every 10.8 um from y = 5.4 um, which land on every M7 strap of the top. Sign-off feeds the top at those crossings only, and feeds a bank only where the top's M7 straps cross its M6 pins, at the phase of ``u_bank0``. The other copies see the same pitch at other phases. Static drop stays within 3% per rail: 1% inside a bank and 2% at the top.
 
 Timing budgets
 --------------

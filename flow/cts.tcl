@@ -100,7 +100,7 @@ set_propagated_clock [all_clocks]
 # scan_en stays free in repair, so that hold is fixed on the scan paths too
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -8,7 +8,6 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # setup first, at the slow corner
-set setup_margin 5
 repair_routed setup $setup_margin $hold_margin $platform/rcx_patterns.rules
 
 # hold at both corners, then slew and capacitance
@@ -24,6 +23,12 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 unset_dont_touch $port_nets
 repair_routed all $setup_margin $hold_margin $platform/rcx_patterns.rules
 set_dont_touch $port_nets
+
+# design rules in shift, for the nets that are constant in func
+set ::SIGNOFF_MODE shift
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
+repair_routed design $setup_margin $hold_margin $platform/rcx_patterns.rules
 check_routed_wires
 check_antennas -report_file $results/antenna_eco.rpt
 

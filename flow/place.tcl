@@ -24,6 +24,17 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 set_dont_touch $port_nets
 estimate_parasitics -placement
 repair_design
+
+# design rules in shift
+# the test resets and selects are constant under func's case analysis, so
+# their nets get no slew or capacitance repair there; shift's constraints
+# let them switch. func's constraints then come back for the later stages.
+set ::SIGNOFF_MODE shift
+read_sdc constraints/$level.sdc
+estimate_parasitics -placement
+repair_design
+set ::SIGNOFF_MODE func
+read_sdc constraints/$level.sdc
 detailed_placement
 check_placement
 

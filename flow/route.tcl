@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_vt_swap
+repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental

@@ -13,9 +13,9 @@ set dbu [$block getDbUnitsPerMicron]
 set bank_master [[ord::get_db] findMaster ksf_bank]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-# the pitch is rounded up to the common grid of the M3 and M5 tracks and the
-# site, so that every copy's pins lie on the top's tracks.
-set bank_pitch [expr {ceil(($bank_width + $bank_channel) / $bank_grid - 1e-6) * $bank_grid}]
+if {$bank_width + $bank_channel > $bank_pitch + 1e-6} {
+  error [format "floorplan: bank width %.3f um and channel %.1f um exceed the pitch of %.3f um" $bank_width $bank_channel $bank_pitch]
+}
 set site_width 0.054
 set row_height 0.27
 set core_rows [expr {int(round(($die_height - $south_margin) / $row_height))}]

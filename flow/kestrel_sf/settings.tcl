@@ -10,8 +10,10 @@ set die_height 155.52
 set north_margin 1.35
 set west_margin 2.16
 set bank_channel 8.0
-# least common multiple of the M3 (0.036) and M5 (0.048) pitches and the site
-set bank_grid 0.432
+# the bank's width and an 8 um channel, rounded up to 0.432 um, the least
+# common multiple of the M3 (0.036) and M5 (0.048) pitches and the site, so
+# that every copy's pins lie on the top's tracks; fixed at RTL freeze
+set bank_pitch 93.744
 # the south rail and its via stacks keep clear of the pins
 set south_margin 0.54
 set macro_halo 2.0
@@ -51,6 +53,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 55
 
 # repair
+set setup_margin 5
 set hold_margin 5
 
 # placement

@@ -6,7 +6,7 @@ read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# outline from the synthesized area
+# starting utilization of the fixed outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set std_area 0.0
@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
 set site_width 0.054
 set row_height 0.27
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil(($std_area + $macro_area) / $start_utilization / $core_height / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.3f" \
   $std_area $macro_area $core_width $core_height [expr {($std_area + $macro_area) / ($core_width * $core_height)}]]

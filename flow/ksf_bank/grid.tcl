@@ -19,9 +19,13 @@ add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
 # sram pins
-# the SRAM supply pins run east-west on M4 under the bank's M5 straps.
+# the SRAM supply pins run east-west on M4. the top feeds the bank only where
+# its M7 straps cross the M6 pins, and the east SRAMs reach past the last of
+# them, so M5 straps at 1.08 um over each SRAM join every pin to each M6 strap.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

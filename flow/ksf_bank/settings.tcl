@@ -7,6 +7,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DH
 set start_utilization 0.54
 # 482 rows hold the three SRAMs of the east column, 126.24 um, below the north edge
 set core_rows 482
+# the outline fixed at RTL freeze: 1,581 sites (85.374 um) gave 54% with the
+# frozen netlist, which floorplan still reports
+set core_sites 1581
 # the south rail and its via stacks keep clear of the pins
 set south_margin 0.54
 set macro_halo 2.0
@@ -45,6 +48,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 55
 
 # repair
+# the issue loop keeps 80 ps at sign-off for the ECO, and sign-off's slack
+# reads about 20 ps below the flow's
+set setup_margin 100
 set hold_margin 10
 
 # placement
