@@ -12,7 +12,7 @@ endef
 
 .PHONY: checks check-x check-scan check-scan-bad check-timing-flat check-timing-flat-bad check-slvt check-channels traces check-traces check-eq
 
-checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop
+checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop check-feed-points
 
 # unknown control outputs after reset
 check-x:
@@ -60,7 +60,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_level,$(level))))
 
 # flat timing, clock latency and skew of the slice, one session for each mode and corner
 FLAT_TOP_STAGE ?= final
-FLAT_CHECKS = func-SS func-FF shift-SS shift-FF
+FLAT_CHECKS = func-SS func-TT func-FF shift-SS shift-FF
 FLAT_SDC ?= constraints/kestrel_sf.sdc
 FLAT_OUT ?= $(CHECKS)/flat
 flat_top_spef = $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/kestrel_sf/final.spef,none)
@@ -83,6 +83,12 @@ check-timing-flat-bad:
 	! $(MAKE) --no-print-directory check-timing-flat FLAT_CHECKS=func-SS FLAT_SDC=tests/cases/flat_bad.sdc FLAT_OUT=$(CHECKS)/flat_bad
 	grep -q "^FAIL flat func SS: setup slack" $(CHECKS)/flat_bad/func_SS.log
 
+# a clock gate held open by case analysis must leave its registers without a clock
+check-timing-flat-shift-bad:
+	! $(MAKE) --no-print-directory check-timing-flat FLAT_CHECKS=shift-SS FLAT_SDC=tests/cases/flat_shift_bad.sdc FLAT_OUT=$(CHECKS)/flat_shift_bad
+	grep -q "^FAIL flat shift SS: .* register clock pins have no clock arrival" $(CHECKS)/flat_shift_bad/shift_SS.log
+.PHONY: check-timing-flat-shift-bad
+
 # share of SLVT cells at each level
 check-slvt:
 	! python3 scripts/slvt_share.py tests/cases/slvt_bad.v
@@ -91,9 +97,8 @@ check-slvt:
 # starting utilization of the bank and channels between the bank copies
 check-channels:
 	! python3 scripts/check_channels.py tests/cases/channels_bad/top.def tests/cases/channels_bad/ksf_bank.lef
-	python3 scripts/check_floorplan.py ksf_bank $(BUILD)/ksf_bank/floorplan.def $(BUILD)/ksf_bank/place.def > $(CHECKS)/floorplan_bank.txt || true
-	grep "^starting utilization" $(CHECKS)/floorplan_bank.txt
-	! grep "^FAIL starting utilization" $(CHECKS)/floorplan_bank.txt
+	python3 scripts/check_floorplan.py ksf_bank $(BUILD)/ksf_bank/floorplan.def $(BUILD)/ksf_bank/place.def > $(CHECKS)/floorplan_bank.txt; \
+	  status=$$?; cat $(CHECKS)/floorplan_bank.txt; exit $$status
 	python3 scripts/check_channels.py $(BUILD)/kestrel_sf/place.def \
 	  $(BUILD)/ksf_bank/views/ksf_bank.lef
 
@@ -124,6 +129,14 @@ check-traces:
 	$(call trace_run,$(CHECKS)/traces/current)
 	python3 scripts/compare_traces.py tests/cases/traces $(CHECKS)/traces/current --full-reference $(CHECKS)/traces/reference
 
+# the feed points in the sign-off configurations against the grids
+check-feed-points: $(BUILD)/kestrel_sf/grid.odb $(BUILD)/ksf_bank/final.odb
+	! python3 scripts/feed_points.py kestrel_sf tests/cases/feed_points_bad.toml --top-def $(BUILD)/kestrel_sf/grid.def --check
+	python3 scripts/feed_points.py kestrel_sf signoff/kestrel_sf.toml --top-def $(BUILD)/kestrel_sf/grid.def --check
+	python3 scripts/feed_points.py ksf_bank signoff/ksf_bank.toml --top-def $(BUILD)/kestrel_sf/grid.def \
+	  --bank-def $(BUILD)/ksf_bank/final.def --check
+.PHONY: check-feed-points
+
 # equivalence of the bank's synthesized and placed netlists
 check-eq:
 	! $(call check_equivalence,bad,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/bad,$(BAD_RTL)/candidate_priority.patch)
@@ -134,6 +147,24 @@ check-eq:
 check-issue-loop: $(BUILD)/ksf_bank/final.odb
 	@mkdir -p $(CHECKS)/issue_loop
 	! RESULTS=$(BUILD)/ksf_bank SDC=tests/cases/issue_loop_bad.sdc sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/bad.log 2>&1
-	RESULTS=$(BUILD)/ksf_bank SDC=constraints/ksf_bank.sdc sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/ksf_bank.log 2>&1
-	@grep "issue loop:" $(CHECKS)/issue_loop/ksf_bank.log
+	grep -q "short of the reserve" $(CHECKS)/issue_loop/bad.log
+	! RESULTS=$(BUILD)/ksf_bank SDC=constraints/ksf_bank.sdc ENDPOINTS=tests/cases/issue_loop_unmatched.tcl \
+	  sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/unmatched.log 2>&1
+	grep -q "no register matches" $(CHECKS)/issue_loop/unmatched.log
+	RESULTS=$(BUILD)/ksf_bank SDC=constraints/ksf_bank.sdc sta -exit scripts/issue_loop_slack.tcl > $(CHECKS)/issue_loop/ksf_bank.log 2>&1; \
+	  status=$$?; grep "issue loop:" $(CHECKS)/issue_loop/ksf_bank.log; exit $$status
 .PHONY: check-issue-loop
+
+# placed cells of each level by class, against its synthesized netlist
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(shell sed -n 's/^set macro_masters {\(.*\)}/\1/p' flow/*/settings.tcl),$(LEF_DIR)/$(macro).lef) \
+  $(BUILD)/ksf_bank/views/ksf_bank.lef
+cell_classes = python3 scripts/cell_classes.py $(1) $(2) $(addprefix --lef ,$(CELL_LEFS))
+cell-classes:
+	@mkdir -p $(CHECKS)/cells
+	! $(call cell_classes,tests/cases/cells_bad/cells_bad.def,tests/cases/cells_bad/cells_bad.v) > $(CHECKS)/cells/cells_bad.txt 2>&1
+	grep "in no class: patch1" $(CHECKS)/cells/cells_bad.txt
+	$(foreach level,$(LEVELS),$(call cell_classes,$(BUILD)/$(level)/final.def,$(BUILD)/$(level)/synth.v) > $(CHECKS)/cells/$(level).txt \
+	  && grep -H "^own cells " $(CHECKS)/cells/$(level).txt &&) true
+.PHONY: cell-classes

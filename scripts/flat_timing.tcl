@@ -27,6 +27,18 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# scan shift
+if {$mode eq "shift"} {
+  set scan_enables {}
+  foreach pin [get_pins -of_objects [all_registers -cells] -filter "lib_pin_name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend scan_enables $pin }
+  }
+  # OpenSTA drops the rising CLK to GCLK arc of an ICG whose ENA or SE is a constant 1, so scan_en is held at the scan flops' SE pins only
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+}
+
 # the bank's SRAMs get the derate that the bank's own constraints give them
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells [lmap ram $bank_rams { format */%s $ram }]]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells [lmap ram $bank_rams { format */%s $ram }]]
@@ -46,47 +58,45 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded >
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out.min.rpt
 set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
-set line "flat $mode $corner: hold wns [format %.1f $hold_wns] tns [format %.1f $hold_tns]"
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts "flat $mode $corner: hold wns [format %.1f $hold_wns] tns [format %.1f $hold_tns], setup wns [format %.1f $setup_wns] tns [format %.1f $setup_tns]"
 if {$hold_wns < 0} { lappend failures "hold slack [format %.1f $hold_wns] ps" }
-if {$corner eq "SS"} {
-  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  append line ", setup wns [format %.1f $setup_wns] tns [format %.1f $setup_tns]"
-  if {$setup_wns < 0} { lappend failures "setup slack [format %.1f $setup_wns] ps" }
-}
-puts $line
+if {$setup_wns < 0} { lappend failures "setup slack [format %.1f $setup_wns] ps" }
 
 # clock arrival at every register and SRAM clock pin
 set sinks [all_registers -clock_pins]
-foreach ram [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
-  foreach pin [get_pins -of_objects $ram -filter "direction == input"] {
-    if {[llength [get_property $pin clocks]]} { lappend sinks $pin }
-  }
+set rams [get_cells -hierarchical -filter "ref_name =~ fake*"]
+foreach ram $rams {
+  lappend sinks {*}[get_pins -of_objects $ram -filter "is_clock == 1"]
 }
+set sinks [lsort -unique $sinks]
+set ram_refs [lsort -unique [lmap ram $rams { get_property $ram ref_name }]]
 set channel [open $out.clock.tsv w]
 set latency [dict create]
 set register_arrivals [dict create]
-set unreached 0
-foreach pin [lsort -unique $sinks] {
+set clocked 0
+foreach pin $sinks {
+  set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
-  if {![llength $clocks]} continue
-  set clock [get_name [lindex $clocks 0]]
+  set clock [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
   set arrival [get_property $pin arrival_max_rise]
   set ref [get_property [get_cells -of_objects $pin] ref_name]
-  puts $channel [join [list [get_full_name $pin] $ref $clock $arrival] \t]
+  puts $channel [join [list $name $ref $clock $arrival] \t]
   # a clock pin without an arrival is not timed at all
-  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
-    incr unreached
-    continue
-  }
+  if {$clock eq "none" || ![string is double -strict $arrival] || abs($arrival) > 1e9} continue
+  incr clocked
   if {![dict exists $latency $clock] || $arrival > [lindex [dict get $latency $clock] 0]} {
-    dict set latency $clock [list $arrival [get_full_name $pin]]
+    dict set latency $clock [list $arrival $name]
   }
-  if {![string match fakeram* $ref]} { dict lappend register_arrivals $clock $arrival }
+  if {$ref ni $ram_refs} { dict lappend register_arrivals $clock $arrival }
 }
 close $channel
 
-if {$unreached} { lappend failures "$unreached clock pins have no clock arrival (see $out.clock.tsv)" }
+puts "flat $mode $corner: clock arrival at $clocked of [llength $sinks] register and SRAM clock pins"
+if {$clocked != [llength $sinks]} {
+  lappend failures "[expr {[llength $sinks] - $clocked}] register clock pins have no clock arrival (see $out.clock.tsv)"
+}
 
 # latency at the slow corner, skew over registers
 foreach clock [dict keys $register_arrivals] {
