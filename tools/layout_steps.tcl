@@ -22,7 +22,8 @@ proc repair_routed {steps setup_margin hold_margin rules} {
     }
     design {
       repair_routed_timing -skip_hold -setup_margin $setup_margin \
-        -repair_args {-skip_buffer_removal -skip_remap} -extract_args $extract
+        -repair_args {-skip_buffer_removal -skip_remap} -design_args {-slew_margin 10 -cap_margin 10} \
+        -extract_args $extract
     }
     all {
       repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
