@@ -53,8 +53,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_slew 55
 
 # repair
-set setup_margin 5
-set hold_margin 5
+# sign-off's setup reads up to 20 ps below the flow's on the long bank-to-bank
+# paths, and flat hold at the ports up to 10 ps below the top's alone
+set setup_margin 25
+set hold_margin 15
 
 # placement
 set place_density 0.60
