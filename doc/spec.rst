@@ -380,6 +380,63 @@ The decision and the issue register form a one-cycle loop, and the issue registe
 
 **Errors.** A request whose set reads with a parity error is answered with ``ARRAY_ERROR`` and changes nothing.
 
+Bank revision B
+---------------
+
+Revision B is a functional ECO of ``ksf_bank`` alone. The bank described above is revision A. In revision B a ``LOOKUP`` may issue into a set whose in-flight operations are all plain ``LOOKUP`` operations, where revision A replays it. Every other issue rule, the top and the bank's ports are unchanged.
+
+**Issue rule.** A candidate of class ``BANK_REQUEST`` whose op is ``LOOKUP`` is held by an in-flight entry of its set only when that entry is not flagged as a plain ``LOOKUP``. Every other candidate is held by every in-flight entry of its set, as in revision A. The set under walk, an unresolved spill of this bank, a full in-flight table, the victim-queue room and the clear after reset hold a ``LOOKUP`` exactly as before.
+
+**Lookup flag.** Each in-flight entry has one flag flop, ``flight_lookup``, which is read only together with ``flight_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event at an edge
+     - ``flight_lookup[e]``
+   * - reset
+     - cleared
+   * - entry ``e`` is allocated (``sel_new`` and ``free_index == e``)
+     - set if the issued candidate has class ``BANK_REQUEST`` and op ``LOOKUP`` (``sel_rq`` with the replay head, or ``sel_iq`` with the input head), cleared otherwise
+   * - the decision of entry ``e`` holds it for a victim lookup (``cmp_hold`` and ``cmp_op.flight == e``)
+     - cleared
+   * - any other event, including the reread after a victim miss, a victim result and the release
+     - unchanged
+
+An entry therefore counts as a ``LOOKUP`` from its issue until its decision. A ``LOOKUP`` answered from the main ways is released at that decision. One that is sent to the victim bank stops counting at the edge at which its victim request is queued, since its entry then holds the replacement word for a write-back, and it does not count again during a reread after a victim miss. Walk commands, moves, ``READ_SHARED``, ``READ_EXCL`` and ``RELEASE`` never count. Requests with a port status of ``PARITY`` or ``BAD_OP`` (class ``BANK_PASS``) do not count. They take an in-flight entry with the set of their lane, which the route stage sets to 0, so they hold set 0 of bank 0 for three cycles as in revision A. Counting them would be safe as well, since they read and write nothing, but the decode of class and op alone is the simpler rule.
+
+**Writes by a LOOKUP.** A ``LOOKUP`` that hits a main way, or misses without a partial-tag match, writes nothing. One that misses with a partial-tag match goes to the victim bank, which rewrites nothing for it, and on a victim hit the bank writes the replacement word back from the entry's copy with the victim LRU bit turned away from the hit way. This write is the only one that a ``LOOKUP`` makes. Because the flag falls when the victim request is queued, no ``LOOKUP`` issues into the set after the decision of a victim-bound one. The ``LOOKUP`` operations issued in the three cycles before that decision (edges 4 to 6 for a first issue at edge 3) have read the same set, however, and each of them can also go to the victim bank. Their copies of the replacement word are equal, because no write reaches the set before the first victim result, and their results return in request order. The bank takes the returning writes lowest entry index first and behind write-backs, so the write of an older hit could follow that of a younger one and leave the older hit's victim LRU bit.
+
+To avoid that, each victim hit is forwarded. When a victim lookup result with a hit arrives (``result_answer``), the replacement copy of every in-flight entry whose ``flight_set`` equals that of the entry at the head of the wait queue is loaded with ``result_repl``, through the enable of the entry's ``u_repl_gate``. The data select is unchanged, so an entry whose own decision falls in the same cycle keeps ``cmp_repl``. Every ``LOOKUP`` of the set that has still to write then holds the word of the youngest hit, and the order of their writes no longer matters. In revision A two valid entries share a set only when one of them is a port-error request, which never writes, so there the forwarding changes only copies that are never written. Holding the younger write back instead would need the order of the waiting entries, which the table does not keep.
+
+**Cost and timing.** These are estimates, not synthesis results. The flags take five flops and about 35 cells: the next state of each flag, the ``LOOKUP`` decode of the replay and input heads, and a mask on each of the ten set compares of those two candidates. The forwarding takes no flop and about 85 cells: the set of the wait-queue head, five 8-bit compares and the five clock-gate enables. The mask is fed by flops (the flags and the registered queue heads) and sits beside the set compare, so it adds one gate to the issue loop. The forwarding lies on the path from the victim result to the clock gates of the replacement copies, outside the issue loop. The response buffer keeps its bound, since the victim answers that can meet a main decision still belong to at most five in-flight entries.
+
+**Latency and throughput.** An operation issued at edge 3 holds its entry until its decision at edge 6, so in revision A the next operation of the same set issues at edge 7 at the earliest, and a victim hit holds its entry until its replacement-word write enters the issue register at edge 12. Edges below count from the first request's handshake, with ``rsp*_ready`` high and no other traffic, and every ``LOOKUP`` but the first of the last row is answered from the main ways.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - revision A
+     - revision B
+   * - one ``LOOKUP``
+     - response handshake at edge 8
+     - edge 8
+   * - second of two same-set ``LOOKUP`` operations, both accepted at edge 0 (two ports)
+     - replay tail at edge 4, issue at edge 7, handshake at edge 12
+     - issue at edge 4, handshake at edge 9
+   * - second of two same-set ``LOOKUP`` operations on one port, accepted at edges 0 and 1
+     - handshake at edge 12, 11 edges after its request
+     - edge 9, 8 edges after its request
+   * - same-set ``LOOKUP`` stream, one per cycle on one port
+     - one issue per 4 cycles, the k-th answered at edge 8 + 4k, and the replay queue fills until the input queue stops
+     - one issue per cycle, each answered 8 edges after its request, with three in-flight entries in use
+   * - ``LOOKUP`` behind a same-set ``LOOKUP`` that goes to the victim bank
+     - issue at edge 13 or later
+     - issue at edge 13 or later, unless it issued by edge 6 past the first
+
+**ECO constraints.** Only ``ksf_bank`` changes, and the top, its RTL and the bank's ports stay as they are. The ECO adds exactly five flops (the flags), and at most 300 cells are added or moved in the placed bank. The clock tree, the macros and their placement, the pins and the outlines are frozen. The issue loop stays within one 800 MHz cycle at SS and may spend only the 80 ps of setup slack that revision A keeps for it.
+
 Victim bank
 -----------
 
@@ -494,7 +551,9 @@ A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where ut
 Clock tree
 ----------
 
-The clock enters at the top's southwest corner. The trunk runs along the south strip to a balanced tap below each bank's clock pin and to the east column. Insertion delay is at most 595 ps at SS at every register and SRAM clock pin, measured flat: about 250 ps from the port to each bank's clock pin and at most 250 ps inside a bank. The farthest top sinks, about 570 um from the corner, take about 350 ps and are balanced to the banks' registers. Skew stays within 100 ps over every register of the flat design. The SRAMs hang on the register tree: each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin. The first top tree is built by the tree builder with bounded skew and M5 wire values rather than as a hand-placed trunk, and it balances the top's registers to the banks' internal latency (bank clock pins at about 235 ps, top registers at 443 to 463 ps at SS).
+The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 694 buffers in up to ten levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The SRAMs hang on the register tree. Each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin.
+
+At SS, measured flat on the final layouts, the banks' registers are clocked at 375 to 443 ps, the top's at 422 to 465 ps and the SRAMs at 408 to 473 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (89.7 ps as built). ``apb_clk`` has its own tree of 44 buffers for 513 registers, at 262 to 274 ps.
 
 Power grid
 ----------

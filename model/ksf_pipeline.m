@@ -28,13 +28,17 @@ const
   WALK_HOLDS_ENTRY: true; -- the walk keeps its entry until the victim result is written
   MOVE_AFTER_WALK_READ: true; -- a move waits for its destination's own walk read
 
+  -- revision B lets a LOOKUP issue past in-flight LOOKUPs of its set; its own run sets it
+  REVISION_B: false;
+  LOOKUP_FLAG_ONLY: true;     -- revision B passes only entries that hold a plain LOOKUP
+
 type
   bank_t: 0..NB-1;
   set_t: 0..NS-1;
   way_t: 0..NW-1;
   line_t: 0..NL-1;
   tag_t: 0..15;
-  op_t: enum { ALLOC, RELEASE };
+  op_t: enum { ALLOC, RELEASE, LOOKUP };
   kind_t: enum { REQ, WALK, MOVE };
   phase_t: enum { PIPE, VWAIT, VWB };
 
@@ -57,6 +61,9 @@ type
     phase: phase_t;
     age: 0..WB_AGE;
     vremain: boolean;   -- victim way valid after the round trip
+    lookup: boolean;    -- revision B flag: a plain LOOKUP that has sent no victim request
+    seen: boolean;      -- LOOKUP: main hit in the set as read at issue
+    vseen: boolean;     -- LOOKUP: victim way match in the set as read at issue
   end;
 
   vkind_t: enum { VLOOKUP, VSPILL, VWALK };
@@ -261,9 +268,21 @@ begin
   return n;
 end;
 
+-- in-flight entries of the set that a revision B LOOKUP cannot pass
+function set_held_for_lookup(b: bank_t; s: set_t): boolean;
+begin
+  return exists f: 0..NF-1 do
+    bank[b].flight[f].valid & bank[b].flight[f].item.set = s & !bank[b].flight[f].lookup
+  end;
+end;
+
 function blocked(b: bank_t; r: item_t): boolean;
 begin
-  if set_in_flight(b, r.set) then return true; end;
+  if REVISION_B & r.kind = REQ & r.op = LOOKUP then
+    if set_held_for_lookup(b, r.set) then return true; end;
+  elsif set_in_flight(b, r.set) then
+    return true;
+  end;
   if r.kind = REQ then
     if bank[b].spills[r.set] > 0 then return true; end;
     if walking & bank[b].walkhold & r.set = pointer then return true; end;
@@ -272,6 +291,11 @@ begin
     if bank[b].spills[r.set] > 0 then return true; end;
   end;
   return flights(b) = NF;
+end;
+
+function main_hit(b: bank_t; s: set_t; l: line_t): boolean;
+begin
+  return exists w: way_t do bank[b].main[s][w].valid & bank[b].main[s][w].line = l end;
 end;
 
 procedure start(b: bank_t; r: item_t);
@@ -285,6 +309,13 @@ begin
       bank[b].flight[f].phase := PIPE;
       bank[b].flight[f].age := 0;
       undefine bank[b].flight[f].vremain;
+      bank[b].flight[f].lookup := REVISION_B & r.kind = REQ & (r.op = LOOKUP | !LOOKUP_FLAG_ONLY);
+      undefine bank[b].flight[f].seen;
+      undefine bank[b].flight[f].vseen;
+      if r.kind = REQ & r.op = LOOKUP then
+        bank[b].flight[f].seen := main_hit(b, r.set, r.line);
+        bank[b].flight[f].vseen := bank[b].vvalid[r.set] & bank[b].vline[r.set] = r.line;
+      end;
       done := true;
     end;
   end;
@@ -338,6 +369,13 @@ begin
   if r.op = ALLOC then held[r.line] := true; end;
 end;
 
+-- a LOOKUP reports the line as the requests applied before it have left it
+procedure looked_up(r: item_t; hit: boolean);
+begin
+  assert hit = (copies(r.line) > 0 & !in_biq(r.line)) "LOOKUP reports a stale line";
+  applied(r);
+end;
+
 -- insert an entry, spilling the pseudo-LRU way when the set is full
 procedure insert(b: bank_t; s: set_t; l: line_t);
 var v: vreq_t; w: way_t; free: boolean;
@@ -384,6 +422,23 @@ begin
       bank[b].vvalid[s] := bank[b].flight[f].vremain;
     end;
 
+  elsif r.kind = REQ & r.op = LOOKUP then
+    if bank[b].flight[f].seen then
+      looked_up(r, true);
+    elsif bank[b].flight[f].vseen then
+      undefine v;
+      v.kind := VLOOKUP;
+      v.set := s;
+      v.line := r.line;
+      v.op := r.op;
+      vq_push(b, v);
+      bank[b].flight[f].phase := VWAIT;
+      bank[b].flight[f].lookup := false;
+      keep := true;
+    else
+      looked_up(r, false);
+    end;
+
   elsif r.kind = REQ then
     hit := false;
     for w: way_t do
@@ -406,6 +461,7 @@ begin
         v.op := r.op;
         vq_push(b, v);
         bank[b].flight[f].phase := VWAIT;
+        bank[b].flight[f].lookup := false;
         keep := true;
       else
         applied(r);
@@ -454,34 +510,53 @@ begin
   if !keep then finish(b, f); end;
 end;
 
--- victim result for the operation of set s
-procedure victim_result(b: bank_t; s: set_t; walk: boolean; hit: boolean; remain: boolean);
-var found: boolean;
+-- victim result for the operation of set s (for a lookup, of line l)
+procedure victim_result(b: bank_t; s: set_t; walk: boolean; l: line_t; hit: boolean; remain: boolean);
+var pick: 0..NF;
 begin
-  found := false;
+  pick := NF;
   for f: 0..NF-1 do
     if bank[b].flight[f].valid then
       if bank[b].flight[f].item.set = s & bank[b].flight[f].phase = VWAIT then
         assert walk = (bank[b].flight[f].item.kind = WALK) "victim result of another operation";
-        found := true;
-        bank[b].flight[f].vremain := remain;
-        if bank[b].flight[f].item.kind = WALK then
-          bank[b].flight[f].phase := VWB;
-          bank[b].flight[f].age := WB_AGE;
-        elsif hit then
-          applied(bank[b].flight[f].item);
-          bank[b].flight[f].phase := VWB;
-          bank[b].flight[f].age := WB_AGE;
-        else
-          -- victim miss: re-read the set as a main miss
-          bank[b].flight[f].phase := PIPE;
-          bank[b].flight[f].age := 0;
+        -- results return in request order, so the oldest request for the line takes it
+        if walk then
+          pick := f;
+        elsif bank[b].flight[f].item.line = l then
+          if pick = NF then
+            pick := f;
+          elsif bank[b].flight[f].item.ahead < bank[b].flight[pick].item.ahead then
+            pick := f;
+          end;
         end;
       end;
     end;
   end;
-  assert found | (walk & !WALK_HOLDS_ENTRY) "victim result that no operation waits for";
-  if !found then bank[b].vvalid[s] := remain; end;
+  assert pick < NF | (walk & !WALK_HOLDS_ENTRY) "victim result that no operation waits for";
+  if pick = NF then
+    bank[b].vvalid[s] := remain;
+    return;
+  end;
+
+  alias fl: bank[b].flight[pick] do
+    fl.vremain := remain;
+    if fl.item.kind = WALK then
+      fl.phase := VWB;
+      fl.age := WB_AGE;
+    elsif hit then
+      if fl.item.op = LOOKUP then looked_up(fl.item, true); else applied(fl.item); end;
+      fl.phase := VWB;
+      fl.age := WB_AGE;
+    else
+      -- victim miss: re-read the set as a main miss
+      fl.phase := PIPE;
+      fl.age := 0;
+      if fl.item.op = LOOKUP then
+        fl.seen := main_hit(b, s, fl.item.line);
+        fl.vseen := false;
+      end;
+    end;
+  end;
 end;
 
 procedure bank_cycle(b: bank_t);
@@ -557,9 +632,9 @@ begin
     s := v.set;
     row[s] := vop[VIC_RMW].copy;
     if v.kind = VLOOKUP then
-      victim_result(b, s, false, vop[VIC_RMW].hit, row[s][b].valid);
+      victim_result(b, s, false, v.line, vop[VIC_RMW].hit, row[s][b].valid);
     elsif v.kind = VWALK then
-      victim_result(b, s, true, false, row[s][b].valid);
+      victim_result(b, s, true, 0, false, row[s][b].valid);
     end;
     undefine vop[VIC_RMW];
     vop[VIC_RMW].valid := false;
@@ -855,10 +930,48 @@ begin
 end;
 
 
+-- accepted LOOKUPs of the line that have not been applied
+function lookups_pending(l: line_t): 0..NK;
+var n: 0..NK;
+begin
+  n := 0;
+  if rr_valid then if rr.op = LOOKUP & rr.line = l then n := n + 1; end; end;
+  for b: bank_t do
+    for i: 0..IQD-1 do
+      if i < bank[b].iqn then
+        if bank[b].iq[i].kind = REQ then
+          if bank[b].iq[i].op = LOOKUP & bank[b].iq[i].line = l then n := n + 1; end;
+        end;
+      end;
+    end;
+    for i: 0..RQD-1 do
+      if i < bank[b].rqn then
+        if bank[b].rq[i].kind = REQ then
+          if bank[b].rq[i].op = LOOKUP & bank[b].rq[i].line = l then n := n + 1; end;
+        end;
+      end;
+    end;
+    for f: 0..NF-1 do
+      if bank[b].flight[f].valid & bank[b].flight[f].phase != VWB then
+        if bank[b].flight[f].item.kind = REQ then
+          if bank[b].flight[f].item.op = LOOKUP & bank[b].flight[f].item.line = l then n := n + 1; end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- a RELEASE is offered for a held line with no other request pending but LOOKUPs
 ruleset choice: 0..3; op: op_t; credit: boolean do
   rule "cycle"
-    (choice = 3 | (requests < NK & !rr_valid & (op = ALLOC | (held[menu(scenario_id, choice)] & pending[menu(scenario_id, choice)] = 0))))
-    & !(choice = 3 & op = RELEASE)
+    (choice = 3
+     | (requests < NK & !rr_valid
+        & (op = ALLOC
+           | (op = LOOKUP & REVISION_B)
+           | (op = RELEASE & held[menu(scenario_id, choice)]
+              & pending[menu(scenario_id, choice)] = lookups_pending(menu(scenario_id, choice))))))
+    & !(choice = 3 & op != ALLOC)
   ==>
   var line: 0..NL;
   begin
