@@ -37,7 +37,9 @@ module ksf_apb_regs (
   logic        ack_seen;
   logic [1:0]  refresh_count;
   logic        setup;
+  logic        setup_seen;
   logic        access;
+  logic        write;
   logic        aligned;
   logic        is_id;
   logic        is_ctrl;
@@ -54,6 +56,8 @@ module ksf_apb_regs (
   assign commit_busy = commit_req | commit_ack | (refresh_count != 2'd0);
   assign setup = apb_psel & ~apb_penable;
   assign access = apb_psel & apb_penable & apb_pready;
+  // an access whose setup phase came before a reset has no effect
+  assign write = access & setup_seen & apb_pwrite & ~apb_pslverr;
 
   // decode
   always_comb begin
@@ -83,8 +87,9 @@ module ksf_apb_regs (
     end
   end
 
-  // the synchronizer output itself, so that pready follows it at the same edges
-  assign apb_pready = ~port_rst;
+  // low from the port reset's edge until the registers leave reset, so that a
+  // transfer held through the reset waits for registers that can take it
+  assign apb_pready = ~port_rst & ~core_rst;
 
   // response registered in the setup phase
   always_ff @(posedge apb_clk) begin
@@ -97,11 +102,21 @@ module ksf_apb_regs (
     end
   end
 
+  always_ff @(posedge apb_clk) begin
+    if (core_rst) begin
+      setup_seen <= 1'b0;
+    end else if (setup) begin
+      setup_seen <= 1'b1;
+    end else if (access) begin
+      setup_seen <= 1'b0;
+    end
+  end
+
   // writes
   always_ff @(posedge apb_clk) begin
     if (core_rst) begin
       for (int i = 0; i < 10; i++) staged_mask[i] <= 21'd0;
-    end else if (access & apb_pwrite & ~apb_pslverr & is_mask) begin
+    end else if (write & is_mask) begin
       for (int i = 0; i < 10; i++) begin
         if (mask_index == 4'(i)) staged_mask[i] <= apb_pwdata[20:0];
       end
@@ -112,7 +127,7 @@ module ksf_apb_regs (
   always_ff @(posedge apb_clk) begin
     if (port_rst) begin
       commit_req <= 1'b0;
-    end else if (access & apb_pwrite & ~apb_pslverr & is_ctrl & apb_pwdata[0]) begin
+    end else if (write & is_ctrl & apb_pwdata[0]) begin
       commit_req <= 1'b1;
     end else if (commit_ack) begin
       commit_req <= 1'b0;
@@ -129,7 +144,7 @@ module ksf_apb_regs (
       if (commit_ack & ~ack_seen) refresh_count <= 2'd2;
       else if (status_update & (refresh_count != 2'd0)) refresh_count <= refresh_count - 2'd1;
       if (commit_ack & ~ack_seen & commit_refused) refused_flag <= 1'b1;
-      else if (access & apb_pwrite & ~apb_pslverr & is_status & apb_pwdata[3]) refused_flag <= 1'b0;
+      else if (write & is_status & apb_pwdata[3]) refused_flag <= 1'b0;
     end
   end
 
