@@ -1,6 +1,8 @@
 # synthesis: level, then the bank's timing view for the top (may be empty)
 SYNTHESIS_TOOL = gatesyn
 synthesize = THREADS=$(THREADS) BANK_LIB=$(2) $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(BUILD)/$(1) flow/$(1)/rtl.f
+# the same from another file list, into another folder: level, file list, folder
+synthesize_files = THREADS=$(THREADS) BANK_LIB= $(SYNTHESIS_TOOL) tools/synth.tcl $(1) $(3) $(2)
 
 # layout: level, script, corners
 LAYOUT_TOOL = laypnr
