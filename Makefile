@@ -124,3 +124,5 @@ include mk/checks.mk
 model:
 	$(MAKE) -C model
 .PHONY: model
+
+include mk/eco.mk
