@@ -100,3 +100,53 @@ Later cases
      - ``test=reset_core,seed=7``, transfer phase sweep of ``test_reset_core``, ``test=reset_apb,seed=8``, task ``apb_reset_phase`` (not modelled)
 
 The models also found two cases that the specification leaves open. Both are described in the Kestrel-SF protocol models document and listed with their directed tests among the model cases in the test inputs.
+
+Revision B plan
+---------------
+
+The plan of bank revision B was reviewed on its own. Its testbench tasks run inside the named runs on the revision B sources, and the model is the revision B run of ``ksf_pipeline``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Two ``LOOKUP`` operations of one set miss in the main ways, match the partial tag of a line in a victim way and miss in the victim bank. Read literally, the revised issue rule holds each reread after a victim miss by the other's unflagged entry, so neither entry is released and the slice stops. The plan named neither the holds that the reread meets nor the number of returned misses that can wait for it.
+     - high
+     - None in the RTL, where the reread already meets no set hold, full-table hold or victim-queue hold. The specification now states the exemption and why it is safe, and that up to four returned ``LOOKUP`` operations of one set wait for their rereads in their own in-flight entries.
+     - ``ksf_pipeline`` revision B, in which D has the partial tag of C, and variant ``REREAD_EXEMPT``. No testbench task yet. ``lookup_victim_miss`` is needed in ``test=eviction_order,seed=6``.
+   * - B2
+     - The interface promised ten edges to every ``LOOKUP`` of a one-port, one-per-cycle stream that misses in the main ways. One whose address bits 19:10 match a victim-way line goes to the victim bank and, on a miss there, completes at edge 17. The requests of its set that are accepted four or more cycles after it wait for that answer.
+     - medium
+     - The guarantee is limited to streams in which every ``LOOKUP`` hits a main way or has address bits 19:10 unlike those of every victim-way line of its set. Any other ``LOOKUP`` is answered as in revision A.
+     - No testbench task yet. ``lookup_stream`` is needed in ``test=latency,seed=2``.
+   * - B3
+     - The row for revision A's same-set stream said that the replay queue fills. In fact the port's limit of 32 outstanding responses stops the stream first, and the replay queue never holds more than about 30 requests.
+     - low
+     - The row is corrected.
+     - None needed. The row only describes revision A, which is unchanged.
+   * - B4
+     - The victim bank section reads as if the victim hit of a ``LOOKUP`` rewrote its row, and the latency row left out that the victim lookups of one set are served one row read at a time. The RTL never writes a row for a ``LOOKUP``, and it reads one row at most every second cycle.
+     - low
+     - Both sections are corrected. With four victim hits in one set the last replacement-word write enters the issue register at edge 18.
+     - ``test=replacement,seed=11``, victim hit phase of ``lookup_overlap`` (three victim hits of one set in flight together), ``test=eviction_order,seed=6``, task ``lookup_victim_order``
+   * - B5
+     - The ECO figures gave only the added cells, not the cells moved, and gave no timing for the flag's own D input or for the forwarding path from ``vic_rsp_*``.
+     - low
+     - The estimates now include about 240 cells added or moved, two gates (40 to 50 ps at SS) on the flag input, and the base layout's slack on the issue loop (124.1 ps) and on the forwarding path (265.8 ps).
+     - Not yet run: the issue-loop check and the placed-cell count on the layout of revision B
+   * - B6
+     - The plan did not name the clock of the flags. If a flag were on its entry's gated leaf and its gate missed ``cmp_hold``, the flag would stay set while its ``LOOKUP`` waits for the victim bank.
+     - low
+     - The flags are plain flops on ``clk``, on an ungated leaf as ``flight_valid`` is, and the specification states this.
+     - No directed test, since there is no gate to miss. ``lookup_overlap`` and ``lookup_victim_order`` exercise the clear at ``cmp_hold``.
+   * - B7
+     - Wording. "In the three cycles before that decision" took in the decision's own edge. The row for a ``LOOKUP`` behind a victim-bound one was hard to read. "No other two requests to one set overlap" left out the port-error requests. The walk row implied that ``victim`` keeps its value across the move.
+     - low
+     - The sentences are rewritten. Port-error requests belong to no set, and after the move ``victim`` follows where the moved line was placed.
+     - None needed for the wording. ``test=walk,seed=4``, task ``lookup_walk``, checks the answers across the walk.

@@ -272,7 +272,7 @@ Back-invalidations leave in the order of the evictions of each bank. With credit
 Hash
 ----
 
-The ten low address bits are hashed with the 21-bit tag ``t = addr[30:10]``. Hash bit ``i`` is ``addr[i] XOR parity(t AND mask[i])`` for ``i`` from 0 to 9. Bits 7:0 give the set and bits 9:8 the bank. Masks 0 to 7 are the set masks and masks 8 and 9 the bank masks. All masks are 0 after an APB reset, so that the hash is the identity.
+The ten low address bits are hashed with the 21-bit tag ``t = addr[30:10]``. Hash bit ``i`` is ``addr[i] XOR parity(t AND mask[i])`` for ``i`` from 0 to 9. Bits 7:0 give the set and bits 9:8 the bank. Masks 0 to 7 are the set masks and masks 8 and 9 the bank masks. The active masks are 0 after both resets have acted together, as described under Resets, so that the hash is the identity. Either reset alone leaves them unchanged.
 
 Rebalance walk
 --------------
@@ -336,7 +336,7 @@ Both resets are asserted and released at any time, and each is synchronized in i
      - minimum low time
      - what it clears
    * - ``rst_n``
-     - 16 ``clk`` cycles
+     - 64 ``clk`` cycles (80 ns)
      - every core register, the arrays (cleared after release), the credit counter, a walk in progress and the error counters
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
@@ -344,9 +344,49 @@ Both resets are asserted and released at any time, and each is synchronized in i
 
 A reset shorter than its minimum may be missed or may act only in part.
 
-**Core reset.** At the second rising edge of ``clk`` after ``rst_n`` falls, ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` go low. Two edges later the rest of the core is reset. A request accepted before its port's ready fell, and not yet answered, is dropped without a response. Back-invalidations not yet sent are dropped. After ``rst_n`` rises, the core leaves reset within four edges, clears its arrays for 260 cycles at most, and only then raises ``req*_ready``. ``bi_link_up`` rises before the clear ends. The core then holds no lines. Its active masks are those of the last completed commit (an APB reset does not clear them). A walk in progress is dropped, and the core continues with the new bank masks, since it holds no lines to move. A commit that was pending at the core reset is taken after the core leaves reset.
+The minimum of ``rst_n`` covers the handshakes that the core reset must clear. If the APB side samples the commit acknowledge just before the core reset clears it, the request falls two ``apb_clk`` cycles later, and the core must not leave reset before it has seen the fall (21 ``clk`` cycles of low time, allowing a cycle more at each synchronizer). With both resets, the active masks are cleared only if the core is still in reset when the APB reset has crossed into the core domain, up to five ``apb_clk`` and four ``clk`` cycles after ``apb_rst_n`` falls (40 cycles of low time). The minimum of 64 cycles leaves a margin over both.
 
-**APB reset.** ``apb_pready`` goes low at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and rises at the second edge after ``apb_rst_n`` rises, which ends any wait. A transfer in progress is dropped. The core keeps running on its active masks, and a walk in progress continues. A commit that the core had not taken yet is dropped.
+**Core reset.** At the second rising edge of ``clk`` after ``rst_n`` falls, ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` go low. Two edges later the rest of the core is reset. A request accepted before its port's ready fell, and not yet answered, is dropped without a response. Back-invalidations not yet sent are dropped. After ``rst_n`` rises, the core leaves reset within four edges, clears its arrays for 260 cycles at most, and only then raises ``req*_ready``. ``bi_link_up`` rises before the clear ends. The core then holds no lines. Its active masks are those of the last commit that took effect (an APB reset alone does not clear them either). A walk in progress is dropped, and the core continues with the new bank masks, since it holds no lines to move.
+
+**APB reset.** ``apb_pready`` goes low at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and rises at the fourth edge after ``apb_rst_n`` rises, when the APB registers have left reset, which ends any wait. A transfer in progress is dropped. A transfer whose access phase is held through the reset completes after ``apb_pready`` rises, without effect: a write changes no register and a read returns 0. The core keeps running on its active masks, and a walk in progress continues.
+
+**Both resets.** When ``rst_n`` and ``apb_rst_n`` are low at the same time, each for at least its minimum, and ``rst_n`` stays low until at least 60 ns after ``apb_rst_n`` falls, the slice starts as after power-up. Each domain is reset as above, and the active masks are cleared as well, so that the hash is the identity.
+
+**Commit and status handshakes.** A commit is in flight from the write of ``CTRL.commit`` until ``commit_busy`` falls. Its request crosses to the core, the core takes the staged masks and answers, and the answer crosses back. A reset may act at any point of this, and the outcome depends only on how far the commit had gone. The core takes the staged masks within three ``clk`` edges of the write, before an APB reset can withdraw the request.
+
+.. list-table:: Commit in flight at a reset
+   :header-rows: 1
+
+   * - reset
+     - the commit
+     - registers afterwards
+     - software
+   * - ``rst_n`` alone
+     - A refusal that has reached the APB side stands, and nothing changes. In every other case the commit takes effect. If the core had not answered, or its answer had not reached the APB side, the core takes the commit again once it leaves reset, as a core that has accepted no request, so all ten masks take effect at once. A walk that the commit started is dropped, and its new bank masks are kept.
+     - ``commit_busy`` falls after the core leaves reset. ``commit_refused`` is set only for a refusal that stands, and ``ACTIVE`` never shows masks of a refused commit. ``walk_busy`` is 0, and the ``MASK`` registers keep the staged masks.
+     - Wait for ``commit_busy`` to fall and read ``commit_refused``, as after any commit.
+   * - ``apb_rst_n`` alone
+     - The core decides as if no reset had come, so the masks take effect at once, start a walk, or are refused. A walk continues through the reset.
+     - ``commit_busy`` and ``commit_refused`` read 0, also after a refusal. The ``MASK`` registers read 0, and ``ACTIVE`` shows the masks that the core uses.
+     - Read ``ACTIVE`` once ``walk_busy`` is low to learn whether the commit took effect, and stage the masks again before the next commit.
+   * - both
+     - The commit is dropped, whatever the core had done with it.
+     - As after power-up. ``commit_busy``, ``commit_refused``, ``MASK`` and ``ACTIVE`` read 0.
+     - Stage the masks and commit again. With no request accepted since the reset, they take effect at once.
+
+The status handshake runs continuously, and no reset leaves it stopped. The registers keep the delay given under APB registers, except as the table states, and software needs to do nothing.
+
+.. list-table:: Status handshake at a reset
+   :header-rows: 1
+
+   * - reset
+     - what ``STATUS``, ``ERRORS`` and ``ACTIVE`` show
+   * - ``rst_n`` alone
+     - The copy pauses while the core is in reset, and the registers keep the last copy, but ``init_done`` falls, since it crosses on its own. The core restarts the handshake as it leaves reset. From 16 ``apb_clk`` cycles after ``rst_n`` rises, the registers show the reset state: ``init_done``, ``walk_busy`` and both error counts 0, ``walk_set`` 256 and the active masks unchanged. ``init_done`` rises after the clear.
+   * - ``apb_rst_n`` alone
+     - The copy keeps running, so the first read after the reset is as current as any other.
+   * - both
+     - As for ``rst_n`` alone, with ``ACTIVE`` reading 0.
 
 Test modes
 ----------
@@ -357,3 +397,45 @@ Latency
 -------
 
 With ``rsp*_ready`` held high and no other traffic, a request that hits in a main way completes its response handshake at the tenth edge after its request handshake or earlier, and one that hits in a victim way at the fourteenth or earlier.
+
+Revision B
+----------
+
+Revision B differs from revision A, which the sections above describe, only in when a bank applies a ``LOOKUP``. Its ports, words, registers and rules are those of revision A, except as stated here.
+
+**Overlapping LOOKUPs.** ``LOOKUP`` requests to lines of one bank set may be in progress together. A ``LOOKUP`` never overlaps a request of another kind to its set, and no other two requests to one set overlap. Requests answered with ``PARITY`` or ``BAD_OP`` belong to no set and are outside this rule.
+
+**Response order.** Responses of one port may still leave in any order, and no order across ports is given. In revision B a ``LOOKUP`` answered from a main way can leave before an earlier ``LOOKUP`` of its set that is answered from a victim way (the two are to different lines). Two ``LOOKUP`` requests of one line that are in progress together report the same presence and state, and may leave in either order.
+
+**Outcomes on one set.** Where a ``LOOKUP`` meets a request of another kind on its set, revision B behaves as revision A. The request accepted first is applied first, and the ``LOOKUP`` reports the line as every earlier request left it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - the ``LOOKUP`` meets
+     - applied first
+     - the ``LOOKUP`` reports
+   * - ``READ_SHARED`` or ``READ_EXCL`` accepted earlier
+     - the allocating request
+     - the entry that the request left, with ``hit`` 1
+   * - ``READ_SHARED`` or ``READ_EXCL`` accepted later
+     - the ``LOOKUP``
+     - the line before the allocation
+   * - ``RELEASE`` accepted earlier
+     - the ``RELEASE``
+     - the entry without ``src``, or the line untracked if its presence became empty
+   * - ``RELEASE`` accepted later
+     - the ``LOOKUP``
+     - the entry before the release
+   * - an earlier request whose allocation evicts a line of the set
+     - the allocation, and the ``LOOKUP`` waits until the back-invalidation has left
+     - the evicted line untracked, and the line that moved to a victim way with ``victim`` 1
+   * - the walk of its set
+     - a ``LOOKUP`` routed before the walk reaches the set, in the old bank and before any entry moves; one routed later, after every entry of the set has moved
+     - the line's entry, which the move leaves unchanged. The move inserts the line as an allocating request that misses, so a line that stood in a victim way can move into a main way, and ``victim`` follows where the move placed it
+
+**Replacement.** The victim LRU bit follows the victim-way hits of overlapping ``LOOKUP`` requests in their acceptance order, so the order of evictions is that of the Replacement section.
+
+**Latency.** With ``rsp*_ready`` held high and no other traffic, ``LOOKUP`` requests to one bank set, accepted one per cycle on one port, each complete their response handshake at the tenth edge after their own request handshake or earlier, provided that every one of them hits in a main way or has address bits 19:10 unlike those of every line held in a victim way of the set. The lines in the victim ways follow from the Replacement section. Revision A answers such a stream at one request every four cycles.
+
+A ``LOOKUP`` that misses in the main ways while its address bits 19:10 equal those of a line in a victim way of its set is looked up in the victim bank. It is answered as in revision A, hit or miss, and the later requests to its set, apart from those already in progress with it, wait for that answer as in revision A.

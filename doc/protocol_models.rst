@@ -39,11 +39,11 @@ Sizes and results
      - 214,054
      - 52 s
    * - ``ksf_pipeline``, revision B
-     - as ``ksf_pipeline``, and every menu line can also be looked up
-     - 802,107
-     - 205 s
+     - as ``ksf_pipeline``, every menu line can also be looked up, and D has the partial tag of C
+     - 819,055
+     - 175 s
 
-The message model runs with one main way, so that three lines already collide in a bank's set and the two moved lines overfill their destination. Its first version, with five lines, queues of 2 and no limit on requests, passed 170 million states in 15 minutes without finishing, and was cut to the size above. Compiling the generated C takes about 90 s for the message model. The whole of ``make -C model`` took 1,253 s for the two models and their ten variants, and a further 306 s for the revision B run and its variant, while other jobs shared the machine.
+The message model runs with one main way, so that three lines already collide in a bank's set and the two moved lines overfill their destination. Its first version, with five lines, queues of 2 and no limit on requests, passed 170 million states in 15 minutes without finishing, and was cut to the size above. Compiling the generated C takes about 90 s for the message model. The whole of ``make -C model`` took 1,253 s for the two models and their ten variants, while other jobs shared the machine. The revision B run and its two variants took 476 s, also on a shared machine.
 
 The five start states of the pipeline model are:
 
@@ -111,6 +111,9 @@ Variants
    * - ``ksf_pipeline``, revision B
      - ``LOOKUP_FLAG_ONLY``
      - ``LOOKUP`` reports a stale line
+   * - ``ksf_pipeline``, revision B
+     - ``REREAD_EXEMPT``
+     - deadlock freedom: two ``LOOKUP`` operations of one set that miss in the victim bank hold each other's reread
 
 The traces are short. Lines are named as in the start states, and cycles count from the start state.
 
@@ -124,7 +127,8 @@ The traces are short. Lines are named as in the start states, and cycles count f
 - ``ksf_pipeline`` ``MASK_SELECT``: start 3, an allocation of G in bank 1 set 0 spills over A, which was moved in, and A's address is rebuilt with the old masks.
 - ``ksf_pipeline`` ``WALK_HOLDS_ENTRY``: start 4, bank 1's walk of set 0 reports done at its write-back while its walk read of M is still queued. The pointer passes set 0 and then set 1, and the move of M reaches the route stage after the walk has ended, so it is never inserted (32 cycles).
 - ``ksf_pipeline`` ``MOVE_AFTER_WALK_READ``: start 4, the allocation of G spills over M and holds bank 1's walk command behind the unresolved spill while credits are withheld. A reaches bank 1 and is inserted before bank 1's walk read, which then finds A and would send it back (18 cycles).
-- ``ksf_pipeline`` revision B ``LOOKUP_FLAG_ONLY``: start 2, an allocation of P issues into bank 0 set 1, and a ``LOOKUP`` of P issues past it two cycles later. The allocation writes P back, and the ``LOOKUP``, which read the set before that write, reports P untracked (10 cycles).
+- ``ksf_pipeline`` revision B ``LOOKUP_FLAG_ONLY``: start 2, an allocation of P issues into bank 0 set 1, and a ``LOOKUP`` of P issues past it two cycles later. The allocation writes P back, and the ``LOOKUP``, which read the set before that write, reports P untracked (9 cycles).
+- ``ksf_pipeline`` revision B ``REREAD_EXEMPT``: start 0, two ``LOOKUP`` requests for D issue three cycles apart. D is held nowhere, but its partial tag matches C in the victim way, so both go to the victim bank and miss there. Each reread then waits for the other's entry, and from cycle 8 no state is reachable in which bank 0 drains.
 
 Findings
 --------
@@ -147,22 +151,22 @@ The specification left these points open, and the models take the following choi
 - The pointer advances only when every move of the set has been written back in its new bank, not when it has left the move queue.
 - A victim walk read waits while the route stage has no room for the moves that it returns.
 - Moves take a spill tag like an allocating request.
-- The die-to-die layer must see ``bi_link_up`` low, and the credits that it sent before must have arrived, before ``bi_link_up`` rises again. The low time of at least 20 cycles covers both if the layer's view of ``bi_link_up`` and the credit wire together take fewer cycles.
+- The die-to-die layer must see ``bi_link_up`` low, and the credits that it sent before must have arrived, before ``bi_link_up`` rises again. The low time of at least 68 cycles covers both if the layer's view of ``bi_link_up`` and the credit wire together take fewer cycles.
 - In the message model, a ``READ_EXCL`` removes every other holder at the point where it is applied, because the fabric snoops them from its response, and a core reset also clears what the chiplets hold.
 
 Revision B
 ----------
 
-Revision B of the bank lets a ``LOOKUP`` issue past the in-flight ``LOOKUP`` operations of its set, as the bank revision B section of the Kestrel-SF specification describes. The pipeline model carries it behind the constant ``REVISION_B``, which reads ``false``, and the makefile runs a copy with it set to ``true`` that must report no error. In that run every menu line can also be looked up, each in-flight entry has the lookup flag, and a ``LOOKUP`` takes its main hit and victim match from the set as read at issue. Victim results go to the oldest waiting request for their line, as the bank's wait queue gives, and a ``RELEASE`` is also offered while only ``LOOKUP`` requests of its line are pending. One check is added: a ``LOOKUP`` must report its line as tracked exactly when the filter holds it outside the back-invalidation queue at the point where the ``LOOKUP`` is applied. With ``LOOKUP_FLAG_ONLY`` undone, every request entry is flagged, and that variant must fail.
+Revision B of the bank lets a ``LOOKUP`` issue past the in-flight ``LOOKUP`` operations of its set, as the bank revision B section of the Kestrel-SF specification describes. The pipeline model carries it behind the constant ``REVISION_B``, which reads ``false``, and the makefile runs a copy with it set to ``true`` that must report no error. In that run every menu line can also be looked up, each in-flight entry has the lookup flag, and a ``LOOKUP`` takes its main hit and victim match from the set as read at issue. Victim results go to the oldest waiting request for their line, as the bank's wait queue gives, and a ``RELEASE`` is also offered while only ``LOOKUP`` requests of its line are pending. D (3) has the partial tag of C (2) in that run only, so that a request for D from start 0 goes to the victim bank and misses, and is then re-read as a main miss. The reread meets no set hold, as in the bank. One check is added: a ``LOOKUP`` must report its line as tracked exactly when the filter holds it outside the back-invalidation queue at the point where the ``LOOKUP`` is applied. With ``LOOKUP_FLAG_ONLY`` undone, every request entry is flagged, and with ``REREAD_EXEMPT`` undone, a reread waits like a revision B ``LOOKUP`` candidate while another unflagged entry of its set is in flight. Both variants must fail.
 
-The run found no error in 802,107 states, so ownership, one copy, order, eviction order, address and drain hold under the revised rule. A separate run with an added invariant that no two ``LOOKUP`` operations of one set are in their victim round trips together reported the invariant violated from start 1, so the model reaches the overlap that the forwarding of victim hits covers.
+The run found no error in 819,055 states, so ownership, one copy, order, eviction order, address and drain hold under the revised rule, also when two ``LOOKUP`` operations of one set miss in the victim bank together. The ``REREAD_EXEMPT`` variant shows that the run reaches that case. A separate run with an added invariant that no two ``LOOKUP`` operations of one set are in their victim round trips together reported the invariant violated from start 1, so the model reaches the overlap that the forwarding of victim hits covers.
 
 What the models leave out
 -------------------------
 
 - Request and response ports, the skid buffers and the response merge. Requests enter one route queue in acceptance order, so the port-0-first rule and the two-port hold are taken as given.
 - Presence and state beyond the holder bits. The pipeline model has one chiplet, and neither model keeps ``SHARED`` and ``EXCLUSIVE`` apart.
-- Partial-tag aliases in the pipeline model, where partial tags are exact, so victim misses occur only in the message model.
+- Partial-tag aliases in the pipeline model, where partial tags are exact except for D and C in the revision B run, so victim misses occur only in the message model and in that run.
 - Parity and array errors, the ``BAD_OP`` and ``PARITY`` paths, ``LOOKUP`` outside the revision B run, the pseudo-LRU beyond one bit, the overflow bit and the clear after reset.
 - The victim LRU bit, since the pipeline model has one victim way per set. The forwarding of victim hits between ``LOOKUP`` operations of one set is therefore argued in the specification and not checked. As in revision A, every decision in the model takes the write-back slot, so the model issues fewer ``LOOKUP`` operations back to back than the bank does.
 - APB, the configuration crossing, commits refused or taken at once, and the reset synchronizers. Reset is modelled only in the message model, as one atomic step with ``bi_link_up``.

@@ -92,7 +92,7 @@ Each reset enters ``ksf_reset_ctrl`` of its domain. A two-stage synchronizer sam
 
 The banks receive ``core_rst`` as an ordinary input, registered once at each bank's edge to ease the long route. After ``core_rst`` is released, each bank clears its 256 sets and each victim bank its 256 rows, one per cycle, and reports ``init_done``. ``ksf_req_port`` raises ready when every unit has reported it.
 
-The minimum low times of the interface document follow from this pipeline. The core needs 2 synchronizer edges, 2 staging edges and 1 bank input edge, so 5 edges reach every core flop. The 16-cycle minimum leaves room for the asynchronous handshakes of ``ksf_cfg_sync`` to see the reset. The APB domain needs 4 edges.
+The minimum low times of the interface document follow from this pipeline. The core needs 2 synchronizer edges, 2 staging edges and 1 bank input edge, so 5 edges reach every core flop. The core's minimum of 64 cycles is set by two crossings of ``ksf_cfg_sync`` instead. If ``u_commit_ack_sync`` samples ``commit_ack`` at the last ``apb_clk`` edge before the core reset clears it, ``ksf_apb_regs`` drops ``commit_req`` two ``apb_clk`` edges later, and ``u_commit_req_sync`` passes the fall on within three ``clk`` edges. A core that leaves reset earlier takes the commit again, so the core reset must act for 19 edges from the one that cleared the acknowledge. When both pins fall together, ``u_apb_reset`` raises its staged reset at the fourth ``apb_clk`` edge, ``u_apb_rst_sync`` turns it into ``mask_clear`` two ``clk`` edges later, and the route clears the masks at the next edge only while ``core_rst`` is high. That edge comes at most 35 ``clk`` edges after the fall, and ``core_rst`` holds until the fourth edge after ``rst_n`` rises, so ``rst_n`` needs 31 cycles. A cycle more at each synchronizer (an ``apb_clk`` cycle for the APB pin) raises the two figures to 21 and 40 cycles, and 64 cycles (80 ns, eight ``apb_clk`` periods) leave a margin of 24 cycles over the longer. The APB domain needs 4 edges. Its minimum of 4 cycles holds the staged reset until the eighth edge, after the acknowledge of a commit that the core took just before the reset has fallen at the APB side.
 
 Top pipeline
 ------------
@@ -366,7 +366,7 @@ An entry is valid when its state is not ``INVALID``. An all-zero word is a valid
 4. the input-queue head, or its transfer to the replay tail,
 5. a move from the move queue.
 
-A candidate is not issued while its set matches an in-flight operation, the set under walk (for requests; moves and the walk command itself are exempt), or an unresolved spill of this bank (for requests and walk commands; moves are exempt, since a moved line is never the evicted one). Requests with a port status of ``PARITY`` or ``BAD_OP`` take one slot and an in-flight entry, touch no SRAM and meet no set hold. A request that is blocked at the input-queue head goes to the replay tail. The in-flight table has five entries. Each is held from issue until the operation's write-back passes through the issue register, or until its decision if it changes nothing. An operation that waits for a victim result keeps its entry until its final write-back.
+A candidate is not issued while its set matches an in-flight operation, the set under walk (for requests; moves and the walk command itself are exempt), or an unresolved spill of this bank (for requests and walk commands; moves are exempt, since a moved line is never the evicted one). Requests with a port status of ``PARITY`` or ``BAD_OP`` take one slot and an in-flight entry, touch no SRAM and meet no set hold. A request that is blocked at the input-queue head goes to the replay tail. These holds, the full in-flight table and the victim-queue room under Buffers apply to candidates 3 to 5 only. A write-back and a returning victim result continue an operation in the in-flight entry that it already holds. The write-back takes the slot that the pipeline reserves for it, and a returning victim result the first slot that no write-back takes. A returned victim result (a hit waiting for its replacement-word write, a miss waiting for its reread, or a finished walk read) waits in its own entry, so all five entries can wait at once, and they issue lowest entry first. The in-flight table has five entries. Each is held from issue until the operation's write-back passes through the issue register, or until its decision if it changes nothing. An operation that waits for a victim result keeps its entry until its final write-back.
 
 The decision and the issue register form a one-cycle loop, and the issue register drives the address, enable and write pins of the five SRAMs. The loop is closed by RTL structure and placement, never by retiming. Its registers may be duplicated, one copy beside the SRAM pins and one beside the compare logic.
 
@@ -387,7 +387,9 @@ Revision B is a functional ECO of ``ksf_bank`` alone. The bank described above i
 
 **Issue rule.** A candidate of class ``BANK_REQUEST`` whose op is ``LOOKUP`` is held by an in-flight entry of its set only when that entry is not flagged as a plain ``LOOKUP``. Every other candidate is held by every in-flight entry of its set, as in revision A. The set under walk, an unresolved spill of this bank, a full in-flight table, the victim-queue room and the clear after reset hold a ``LOOKUP`` exactly as before.
 
-**Lookup flag.** Each in-flight entry has one flag flop, ``flight_lookup``, which is read only together with ``flight_valid``.
+The reread after a victim miss keeps the exemption of revision A from every set hold and from the full-table and victim-queue holds. A rereading ``LOOKUP`` is a candidate of class ``BANK_REQUEST`` with op ``LOOKUP``, so the revised rule alone would hold it by any unflagged entry of its set. Two ``LOOKUP`` operations of one set that both miss in the victim bank would then hold each other's reread, neither entry would be released, and the set would stay blocked until the replay queue, the route stage and the ports stop. The exemption is safe because a rereading ``LOOKUP`` writes nothing, the only write of the other entries of its set is a replacement word, and the reread of any other op has no other valid entry in its set but a port-error one. Up to four returned ``LOOKUP`` operations of one set can wait for their rereads together, those issued from the first one's issue to the edge of its decision. They wait in their own in-flight entries, as in revision A, so no further store is needed.
+
+**Lookup flag.** Each in-flight entry has one flag flop, ``flight_lookup``, which is read only together with ``flight_valid``. The flags are plain flops on ``clk``, on an ungated leaf as ``flight_valid`` is, and no clock gate opens for them. Their set and clear are part of the next state, so neither can be missed.
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +407,15 @@ Revision B is a functional ECO of ``ksf_bank`` alone. The bank described above i
 
 An entry therefore counts as a ``LOOKUP`` from its issue until its decision. A ``LOOKUP`` answered from the main ways is released at that decision. One that is sent to the victim bank stops counting at the edge at which its victim request is queued, since its entry then holds the replacement word for a write-back, and it does not count again during a reread after a victim miss. Walk commands, moves, ``READ_SHARED``, ``READ_EXCL`` and ``RELEASE`` never count. Requests with a port status of ``PARITY`` or ``BAD_OP`` (class ``BANK_PASS``) do not count. They take an in-flight entry with the set of their lane, which the route stage sets to 0, so they hold set 0 of bank 0 for three cycles as in revision A. Counting them would be safe as well, since they read and write nothing, but the decode of class and op alone is the simpler rule.
 
-**Writes by a LOOKUP.** A ``LOOKUP`` that hits a main way, or misses without a partial-tag match, writes nothing. One that misses with a partial-tag match goes to the victim bank, which rewrites nothing for it, and on a victim hit the bank writes the replacement word back from the entry's copy with the victim LRU bit turned away from the hit way. This write is the only one that a ``LOOKUP`` makes. Because the flag falls when the victim request is queued, no ``LOOKUP`` issues into the set after the decision of a victim-bound one. The ``LOOKUP`` operations issued in the three cycles before that decision (edges 4 to 6 for a first issue at edge 3) have read the same set, however, and each of them can also go to the victim bank. Their copies of the replacement word are equal, because no write reaches the set before the first victim result, and their results return in request order. The bank takes the returning writes lowest entry index first and behind write-backs, so the write of an older hit could follow that of a younger one and leave the older hit's victim LRU bit.
+**Writes by a LOOKUP.** A ``LOOKUP`` that hits a main way, or misses without a partial-tag match, writes nothing. One that misses with a partial-tag match goes to the victim bank, which never writes the row for a ``LOOKUP``, and on a victim hit the bank writes the replacement word back from the entry's copy with the victim LRU bit turned away from the hit way. This write is the only one that a ``LOOKUP`` makes. Because the flag falls when the victim request is queued, no ``LOOKUP`` issues into the set after the decision of a victim-bound one. The ``LOOKUP`` operations issued after it up to the edge of that decision (edges 4 to 6 for a first issue at edge 3) have read the same set, however, and each of them can also go to the victim bank. Their copies of the replacement word are equal, because no write reaches the set before the first victim result, and their results return in request order. The victim bank reads one row at most every second cycle, so the victim lookups of four ``LOOKUP`` operations of one set are read at edges 8, 10, 12 and 14 and return at edges 10, 12, 14 and 16. With four victim hits the last replacement-word write enters the issue register at edge 18, and the next operation of the set issues at edge 19 at the earliest. The bank takes the returning writes lowest entry index first and behind write-backs, so the write of an older hit could follow that of a younger one and leave the older hit's victim LRU bit.
 
 To avoid that, each victim hit is forwarded. When a victim lookup result with a hit arrives (``result_answer``), the replacement copy of every in-flight entry whose ``flight_set`` equals that of the entry at the head of the wait queue is loaded with ``result_repl``, through the enable of the entry's ``u_repl_gate``. The data select is unchanged, so an entry whose own decision falls in the same cycle keeps ``cmp_repl``. Every ``LOOKUP`` of the set that has still to write then holds the word of the youngest hit, and the order of their writes no longer matters. In revision A two valid entries share a set only when one of them is a port-error request, which never writes, so there the forwarding changes only copies that are never written. Holding the younger write back instead would need the order of the waiting entries, which the table does not keep.
 
-**Cost and timing.** These are estimates, not synthesis results. The flags take five flops and about 35 cells: the next state of each flag, the ``LOOKUP`` decode of the replay and input heads, and a mask on each of the ten set compares of those two candidates. The forwarding takes no flop and about 85 cells: the set of the wait-queue head, five 8-bit compares and the five clock-gate enables. The mask is fed by flops (the flags and the registered queue heads) and sits beside the set compare, so it adds one gate to the issue loop. The forwarding lies on the path from the victim result to the clock gates of the replacement copies, outside the issue loop. The response buffer keeps its bound, since the victim answers that can meet a main decision still belong to at most five in-flight entries.
+**Cost and timing.** These are estimates, not synthesis results. The flags take five flops and about 35 cells: the next state of each flag, the ``LOOKUP`` decode of the replay and input heads, and a mask on each of the ten set compares of those two candidates. The forwarding takes no flop and about 85 cells: the set of the wait-queue head, five 8-bit compares and the five clock-gate enables. The mask is fed by flops (the flags and the registered queue heads) and sits beside the set compare, so it adds one gate to the issue loop. The forwarding lies on the path from the victim result to the clock gates of the replacement copies, outside the issue loop. The 120 or so new cells are placed among the issue registers and the in-flight table, and legalizing them is expected to move about as many placed cells, so about 240 cells are added or moved.
+
+On the base layout the issue-loop check reports 124.1 ps of setup slack at SS, on the path from ``lane1_valid`` to the input queue's ``nonempty`` flop, which passes no set compare. The mask adds about 20 ps to the paths through the set compares. Each flag's D input is driven by ``sel_new``, ``free_index`` and ``sel_rq`` or ``sel_iq`` through an AND-OR and a mux, one gate deeper than the input of ``flight_valid``, whose worst path from a register has 335.8 ps of slack. With the mask, the flag's path spends about two gates, 40 to 50 ps at SS. The forwarding adds one gate to the path from ``vic_rsp_*`` (600 ps of input delay) to the enables of the ``u_repl_gate`` cells, which the clock reaches early. That path has 265.8 ps of slack on the base layout.
+
+The response buffer keeps its bound, since the victim answers that can meet a main decision still belong to at most five in-flight entries.
 
 **Latency and throughput.** An operation issued at edge 3 holds its entry until its decision at edge 6, so in revision A the next operation of the same set issues at edge 7 at the earliest, and a victim hit holds its entry until its replacement-word write enters the issue register at edge 12. Edges below count from the first request's handshake, with ``rsp*_ready`` high and no other traffic, and every ``LOOKUP`` but the first of the last row is answered from the main ways.
 
@@ -429,18 +435,18 @@ To avoid that, each victim hit is forwarded. When a victim lookup result with a 
      - handshake at edge 12, 11 edges after its request
      - edge 9, 8 edges after its request
    * - same-set ``LOOKUP`` stream, one per cycle on one port
-     - one issue per 4 cycles, the k-th answered at edge 8 + 4k, and the replay queue fills until the input queue stops
+     - one issue per 4 cycles and the k-th answered at edge 8 + 4k, so the port's limit of 32 outstanding responses stops the stream after about 40 requests, with about 30 of them in the replay queue, which never fills
      - one issue per cycle, each answered 8 edges after its request, with three in-flight entries in use
    * - ``LOOKUP`` behind a same-set ``LOOKUP`` that goes to the victim bank
      - issue at edge 13 or later
-     - issue at edge 13 or later, unless it issued by edge 6 past the first
+     - issue at edge 13 or later, unless it issued within three edges after the first
 
 **ECO constraints.** Only ``ksf_bank`` changes, and the top, its RTL and the bank's ports stay as they are. The ECO adds exactly five flops (the flags), and at most 300 cells are added or moved in the placed bank. The clock tree, the macros and their placement, the pins and the outlines are frozen. The issue loop stays within one 800 MHz cycle at SS and may spend only the 80 ps of setup slack that revision A keeps for it.
 
 Victim bank
 -----------
 
-``ksf_victim`` ``v`` owns one 256x128 SRAM. Bits 63:0 of row ``s`` hold banks ``2v``'s two victim ways of set ``s`` and bits 127:64 those of bank ``2v+1``. It serves one request per slot from a two-entry queue for each bank, alternating between banks. Way 0 of a bank's half is its low 32 bits. Spills get no result word, and a lookup miss reports way 0. A 4-entry move buffer takes the movers of walk reads, so a walk read never waits for the route stage. The write decision follows from the kind and the compare alone, so a row may be rewritten with unchanged data. Every request is a read followed, where something changes, by a write of the whole row. The row stays busy from its read to its write for both banks, so no two read-merge-writes of one row overlap.
+``ksf_victim`` ``v`` owns one 256x128 SRAM. Bits 63:0 of row ``s`` hold banks ``2v``'s two victim ways of set ``s`` and bits 127:64 those of bank ``2v+1``. It serves one request per slot from a two-entry queue for each bank, alternating between banks. Way 0 of a bank's half is its low 32 bits. Spills get no result word, and a lookup miss reports way 0. A 4-entry move buffer takes the movers of walk reads, so a walk read never waits for the route stage. The write decision follows from the kind, the op and the compare alone, so a row may be rewritten with unchanged data, but a lookup for a ``LOOKUP`` never writes. Every request is a read followed, where something changes, by a write of the whole row. The row stays busy for both banks from its read to its write, or for the cycle after its read when nothing is written, so no two read-merge-writes of one row overlap and two reads of one row are at least two cycles apart.
 
 .. list-table:: Victim request word
    :header-rows: 1

@@ -10,7 +10,7 @@ PIPELINE_VARIANTS := ROW_BUSY SPILL_HOLD_AT_WB MASK_SELECT WALK_HOLDS_ENTRY MOVE
 
 # revision B of the pipeline model must pass too, and each of its own choices must fail undone
 REVISION_B := $(BUILD)/ksf_pipeline-REVISION_B
-REVISION_B_VARIANTS := LOOKUP_FLAG_ONLY
+REVISION_B_VARIANTS := LOOKUP_FLAG_ONLY REREAD_EXEMPT
 
 RUMUR_FLAGS_ksf_messages :=
 RUMUR_FLAGS_ksf_pipeline := --deadlock-detection off

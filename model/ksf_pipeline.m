@@ -31,6 +31,7 @@ const
   -- revision B lets a LOOKUP issue past in-flight LOOKUPs of its set; its own run sets it
   REVISION_B: false;
   LOOKUP_FLAG_ONLY: true;     -- revision B passes only entries that hold a plain LOOKUP
+  REREAD_EXEMPT: true;        -- the reread after a victim miss meets no set hold
 
 type
   bank_t: 0..NB-1;
@@ -61,6 +62,7 @@ type
     phase: phase_t;
     age: 0..WB_AGE;
     vremain: boolean;   -- victim way valid after the round trip
+    reread: boolean;    -- back from a victim miss, so the next pass is a main miss
     lookup: boolean;    -- revision B flag: a plain LOOKUP that has sent no victim request
     seen: boolean;      -- LOOKUP: main hit in the set as read at issue
     vseen: boolean;     -- LOOKUP: victim way match in the set as read at issue
@@ -104,7 +106,7 @@ type
     main: array[set_t] of array[way_t] of entry_t;
     plru: array[set_t] of way_t;       -- the way to spill
     vvalid: array[set_t] of boolean;
-    vline: array[set_t] of line_t;     -- partial tag, exact at this size
+    vline: array[set_t] of line_t;     -- line in the victim way, compared by ptag
     spills: array[set_t] of 0..NT;
     walkdone: array[set_t] of boolean;
     walkhold: boolean;
@@ -145,6 +147,14 @@ end;
 function ltag(l: line_t): tag_t;
 begin
   if l = 8 then return 2; end;
+  return l;
+end;
+
+-- partial tags are exact, except that in revision B D (3) aliases C (2), so
+-- that LOOKUPs of D can miss in the victim bank together
+function ptag(l: line_t): line_t;
+begin
+  if REVISION_B & l = 3 then return 2; end;
   return l;
 end;
 
@@ -309,12 +319,13 @@ begin
       bank[b].flight[f].phase := PIPE;
       bank[b].flight[f].age := 0;
       undefine bank[b].flight[f].vremain;
+      bank[b].flight[f].reread := false;
       bank[b].flight[f].lookup := REVISION_B & r.kind = REQ & (r.op = LOOKUP | !LOOKUP_FLAG_ONLY);
       undefine bank[b].flight[f].seen;
       undefine bank[b].flight[f].vseen;
       if r.kind = REQ & r.op = LOOKUP then
         bank[b].flight[f].seen := main_hit(b, r.set, r.line);
-        bank[b].flight[f].vseen := bank[b].vvalid[r.set] & bank[b].vline[r.set] = r.line;
+        bank[b].flight[f].vseen := bank[b].vvalid[r.set] & ptag(bank[b].vline[r.set]) = ptag(r.line);
       end;
       done := true;
     end;
@@ -453,7 +464,7 @@ begin
       end;
     end;
     if !hit then
-      if bank[b].vvalid[s] & bank[b].vline[s] = r.line then
+      if !bank[b].flight[f].reread & bank[b].vvalid[s] & ptag(bank[b].vline[s]) = ptag(r.line) then
         undefine v;
         v.kind := VLOOKUP;
         v.set := s;
@@ -551,11 +562,22 @@ begin
       -- victim miss: re-read the set as a main miss
       fl.phase := PIPE;
       fl.age := 0;
+      fl.reread := true;
       if fl.item.op = LOOKUP then
         fl.seen := main_hit(b, s, fl.item.line);
         fl.vseen := false;
       end;
     end;
+  end;
+end;
+
+-- in the variant, a reread waits like a revision B LOOKUP candidate
+function reread_held(b: bank_t; f: 0..NF-1): boolean;
+begin
+  if REREAD_EXEMPT | !bank[b].flight[f].reread | bank[b].flight[f].age > 0 then return false; end;
+  return exists g: 0..NF-1 do
+    g != f & bank[b].flight[g].valid & bank[b].flight[g].item.set = bank[b].flight[f].item.set
+    & !bank[b].flight[g].lookup
   end;
 end;
 
@@ -574,7 +596,7 @@ begin
   end;
   for f: 0..NF-1 do
     if bank[b].flight[f].valid then
-      if bank[b].flight[f].phase = PIPE & bank[b].flight[f].age < WB_AGE then
+      if bank[b].flight[f].phase = PIPE & bank[b].flight[f].age < WB_AGE & !reread_held(b, f) then
         bank[b].flight[f].age := bank[b].flight[f].age + 1;
       end;
     end;
