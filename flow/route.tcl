@@ -13,9 +13,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $results/congestion.rpt
 estimate_parasitics -global_routing
-# nets that the router leads round a congested strip show their length only
-# now, and a margin here leaves room for the detailed route
-if {$route_slew_margin > 0} { repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin }
 repair_timing -setup -skip_vt_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -42,8 +42,6 @@ set scan_max_length 1000
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-# the south strip's east-west traffic sends some nets round over the banks
-set route_slew_margin 15
 set supply_pin_layer M7
 
 # clock tree

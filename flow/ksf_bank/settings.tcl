@@ -37,7 +37,6 @@ set scan_max_length 1000
 set signal_layers M2-M6
 set clock_layers M4-M6
 set route_adjustment 0.25
-set route_slew_margin 0
 set supply_pin_layer M6
 
 # clock tree
