@@ -8,6 +8,7 @@ module kestrel_sf_tb;
   localparam bit [2:0] READ_EXCL = 3'd2;
   localparam bit [2:0] RELEASE = 3'd3;
   localparam bit [31:0] ID_VALUE = 32'h4B534601;
+  localparam int CORE_RESET_CYCLES = 64;
 
   typedef enum int {GEN_NONE, GEN_UNIFORM, GEN_POOL, GEN_SWEEP} generator_t;
 
@@ -380,7 +381,8 @@ module kestrel_sf_tb;
       @(negedge apb_clk);
       if (apb_episode && apb_cycle >= apb_fall_edge + 1) begin
         apb_reset_acted = 1;
-        if (apb_rise_edge < 0 || apb_cycle < apb_rise_edge + 1) begin
+        // pready rises at the fourth edge after the pin, with the registers
+        if (apb_rise_edge < 0 || apb_cycle < apb_rise_edge + 3) begin
           if (apb_pready !== 1'b0) fail("apb_pready not low during APB reset");
         end else begin
           apb_episode = 0;
@@ -523,7 +525,7 @@ module kestrel_sf_tb;
   endtask
 
   // core reset of low_cycles periods, falling at the given fraction of a cycle
-  task automatic core_reset(int low_cycles = 16, real phase = 0.5);
+  task automatic core_reset(int low_cycles = CORE_RESET_CYCLES, real phase = 0.5);
     @(posedge clk);
     #(period_ns * phase);
     rst_n = 0;
@@ -620,11 +622,11 @@ module kestrel_sf_tb;
     return -1;
   endfunction
 
-  task automatic start_up(int core_low = 24, int apb_low = 6);
+  task automatic start_up(int core_low = CORE_RESET_CYCLES, int apb_low = 6);
     fork
       begin
         repeat (core_low) @(posedge clk);
-        #(period_ns * 0.45);
+        #(period_ns * 0.55);
         rst_n = 1;
         core_rise_edge = cycle + 1;
       end
@@ -717,7 +719,7 @@ module kestrel_sf_tb;
     latency_probes(8'd3);
 
     // hash with committed masks, taken at once after a core reset
-    core_reset(16, 0.4);
+    core_reset(CORE_RESET_CYCLES, 0.4);
     foreach (masks[i]) masks[i] = 21'($urandom());
     fork
       commit_masks(masks, refused);
@@ -903,7 +905,7 @@ module kestrel_sf_tb;
     start_up();
 
     // withhold from reset so that the slice holds no credit
-    core_reset(16, 0.3);
+    core_reset(CORE_RESET_CYCLES, 0.3);
     credit_enable = 0;
     wait_ready();
     for (int i = 0; i < 400; i++)
@@ -937,7 +939,7 @@ module kestrel_sf_tb;
     generator = GEN_POOL;
     tick(1500);
     credit_while_down = 1;
-    core_reset(20, 0.7);
+    core_reset(CORE_RESET_CYCLES + 4, 0.7);
     wait_ready();
     $display("receiver entries busy after reset: %0d", entry_release.size());
     sent_before = bi_log.size();
@@ -955,7 +957,7 @@ module kestrel_sf_tb;
     credit_enable = 0;
     generator = GEN_POOL;
     tick(2000);
-    core_reset(16, 0.1);
+    core_reset(CORE_RESET_CYCLES, 0.1);
     credit_enable = 1;
     wait_ready();
     tick(1500);
@@ -1047,7 +1049,7 @@ module kestrel_sf_tb;
     end
 
     // sector hold with the link stopped from reset, and same-line order across ports while held
-    core_reset(16, 0.6);
+    core_reset(CORE_RESET_CYCLES, 0.6);
     credit_enable = 0;
     wait_ready();
     lines.delete();
@@ -1094,6 +1096,8 @@ module kestrel_sf_tb;
         fail("port 1 request overtook the held port 0 request to the same line");
     sweep_tracked();
     victim_row_two_banks();
+    for (int offset = 2; offset <= 6; offset++) directed_spill_window(2'(offset % 4), offset);
+    directed_spill_tags(2'd2);
   endtask
 
   task automatic reset_mid_traffic(int low, real phase);
@@ -1129,9 +1133,9 @@ module kestrel_sf_tb;
     alloc_pct = 50;
 
     // mid-traffic, at the minimum length and longer
-    reset_mid_traffic(16, 0.5);
-    reset_mid_traffic(16, 0.05);
-    reset_mid_traffic(40, 0.93);
+    reset_mid_traffic(CORE_RESET_CYCLES, 0.5);
+    reset_mid_traffic(CORE_RESET_CYCLES, 0.05);
+    reset_mid_traffic(160, 0.93);
     apb_wait(20);
     apb_expect(12'h00C, 0);
     apb_expect(12'h008, 1, 1);
@@ -1144,7 +1148,7 @@ module kestrel_sf_tb;
       base = cycle + 4;
       void'(send(offset % 2 == 0 ? 0 : 1, pool[$urandom_range(pool.size() - 1)], READ_SHARED, 3'd1, base));
       while (cycle < base + offset - 2) tick();
-      core_reset(16, 0.1 + 0.12 * (offset + 2));
+      core_reset(CORE_RESET_CYCLES, 0.1 + 0.12 * (offset + 2));
       wait_ready();
       wait_quiet();
     end
@@ -1163,7 +1167,7 @@ module kestrel_sf_tb;
         end
         begin
           while (cycle < base + 2) tick();
-          core_reset(16, 0.35);
+          core_reset(CORE_RESET_CYCLES, 0.35);
         end
       join
       wait_ready();
@@ -1180,7 +1184,7 @@ module kestrel_sf_tb;
     for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
     apb_write(12'h004, 1);
     apb_wait(3);
-    core_reset(16, 0.2);
+    core_reset(CORE_RESET_CYCLES, 0.2);
     wait_ready();
     apb_wait(40);
     apb_expect(12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff07);
@@ -1213,6 +1217,7 @@ module kestrel_sf_tb;
       if (count_bi(since, lines) != 1) fail("hash after a commit across reset is wrong");
     end
     sweep_tracked();
+    handshake_reset_core();
   endtask
 
   task automatic apb_reset_phase(int offset);
@@ -1290,12 +1295,410 @@ module kestrel_sf_tb;
     model.end_walk();
     wait_quiet();
     sweep_tracked();
+    handshake_reset_held_write("held commit, clean core", 1);
+    handshake_reset_held_write("held commit, core with lines", 0);
+    handshake_reset_apb();
+  endtask
+
+  // resets across the commit and status handshakes
+  string handshake_reset_misses [$];
+  int handshake_reset_cases = 0;
+  bit [20:0] handshake_reset_active [10];
+  bit [20:0] handshake_reset_staged [10];
+  real handshake_reset_core_rise = 0;
+  int handshake_reset_errors = 0;
+
+  function automatic void handshake_reset_miss(string name, string message);
+    handshake_reset_misses.push_back($sformatf("%s: %s", name, message));
+    $display("miss at %s: %s", name, message);
+  endfunction
+
+  task automatic handshake_reset_expect(string name, bit [11:0] addr, bit [31:0] value,
+                                        bit [31:0] mask = 32'hffffffff);
+    bit [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (value & mask))
+      handshake_reset_miss(name, $sformatf("%03x reads %08x, expected %08x under %08x", addr, data, value, mask));
+  endtask
+
+  // drop the chosen pins now and raise each after exactly its minimum low time
+  task automatic handshake_reset_pins(bit core, bit apb);
+    if (core) begin
+      rst_n = 0;
+      core_fall_edge = cycle + 1;
+      core_rise_edge = -1;
+      core_episode = 1;
+      core_model_cleared = 0;
+      link_up_edge = -1;
+      first_ready_edge = -1;
+      first_ready_accepts = 0;
+    end
+    if (apb) begin
+      apb_rst_n = 0;
+      apb_fall_edge = apb_cycle + 1;
+      apb_rise_edge = -1;
+      apb_episode = 1;
+    end
+    fork
+      if (core) begin
+        #(CORE_RESET_CYCLES * period_ns);
+        rst_n = 1;
+        core_rise_edge = cycle + 1;
+        handshake_reset_core_rise = $realtime;
+      end
+      if (apb) begin
+        #40.0;
+        apb_rst_n = 1;
+        apb_rise_edge = apb_cycle + 1;
+      end
+    join
+    if (core) handshake_reset_errors = 0;
+    if (apb) foreach (handshake_reset_staged[i]) handshake_reset_staged[i] = 0;
+  endtask
+
+  task automatic handshake_reset_after_core_rise(int apb_cycles);
+    while ($realtime < handshake_reset_core_rise + 10.0 * apb_cycles) apb_wait(1);
+  endtask
+
+  task automatic handshake_reset_stage(int index, bit [20:0] value);
+    handshake_reset_staged[index] = value;
+    apb_write(12'h010 + 12'(4 * index), 32'(value));
+  endtask
+
+  task automatic handshake_reset_wait_commit(string name, int limit = 60);
+    bit [31:0] status;
+    longint start = apb_cycle;
+    do begin
+      apb_read(12'h008, status);
+      if (apb_cycle - start > limit) fail($sformatf("%s: commit_busy did not fall", name));
+    end while (status[2]);
+  endtask
+
+  // eleven new lines of one set under the given masks make exactly one eviction
+  task automatic handshake_reset_traffic(string name, bit [20:0] masks [10]);
+    bit [30:0] lines [$];
+    longint since = cycle;
+    int evictions;
+    model.set_masks(masks);
+    for (int i = 0; i < 11; i++) begin
+      lines.push_back(ksf_ref_model::address_for(fresh_tag(), 2'd1, 8'd200, masks));
+      void'(send(i % 2, lines[i], READ_SHARED, 3'(i)));
+    end
+    wait_quiet();
+    // the eviction's word leaves some edges after the last response, so wait for it before counting
+    tick(60);
+    evictions = count_bi(since, lines);
+    if (evictions != 1)
+      handshake_reset_miss(name, $sformatf("%0d evictions from eleven lines of one set", evictions));
+  endtask
+
+  // a clean core that has taken the given masks at once and holds lines
+  task automatic handshake_reset_prepare(bit [20:0] masks [10]);
+    bit [31:0] data;
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.5);
+    wait_ready();
+    for (int i = 0; i < 10; i++) handshake_reset_stage(i, masks[i]);
+    apb_write(12'h004, 1);
+    handshake_reset_wait_commit("prepare");
+    apb_wait(16);
+    for (int i = 0; i < 10; i++) begin
+      apb_read(12'h040 + 12'(4 * i), data);
+      if (data != 32'(masks[i])) fail($sformatf("prepare: ACTIVE%0d reads %08x", i, data));
+    end
+    handshake_reset_active = masks;
+    handshake_reset_traffic("prepare", masks);
+  endtask
+
+  // write CTRL.commit with the resets aimed at the request. A core offset counts clk edges
+  // from the first after the request rises to the one that resets the core logic, an APB
+  // offset counts apb_clk edges from the request's own to the one at which apb_pready falls.
+  task automatic handshake_reset_commit_fire(bit core, bit apb, int offset);
+    fork
+      apb_write(12'h004, 1);
+      begin
+        real request;
+        // the write has no wait state, so the request rises at the access edge, 19 ns after
+        // the setup phase is driven
+        wait (apb_psel && !apb_penable);
+        request = $realtime + 19.0;
+        if (core) begin
+          while ($realtime < request + (offset - 4) * period_ns) @(posedge clk);
+          #(period_ns * 0.3);
+        end else begin
+          #(request + 10.0 * offset - 15.0 - $realtime);
+        end
+        handshake_reset_pins(core, apb);
+      end
+    join
+  endtask
+
+  // one commit cut by a reset, and its outcome at the registers and the ports
+  task automatic handshake_reset_commit(string name, bit core, bit apb, int offset, bit refuse,
+                                        output bit taken, output bit refused);
+    bit [20:0] old_masks [10];
+    bit [20:0] wanted [10];
+    bit [20:0] read_masks [10];
+    bit [31:0] status;
+    bit [31:0] data;
+    bit changed;
+    handshake_reset_cases++;
+    old_masks = handshake_reset_active;
+
+    // a clean core for the APB reset alone, which takes the masks at once unless a request came first
+    if (!core) begin
+      core_reset(CORE_RESET_CYCLES, 0.5);
+      wait_ready();
+      if (refuse) wait_response(send(0, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1));
+    end
+
+    // a set mask that differs is refused, new bank masks alone start a walk
+    if (refuse) begin
+      handshake_reset_stage(0, 21'($urandom()) | 21'h100000);
+      if (handshake_reset_staged[0] == old_masks[0]) handshake_reset_stage(0, ~old_masks[0]);
+    end else begin
+      if (!core) handshake_reset_stage(0, 21'($urandom()));
+      handshake_reset_stage(8, 21'($urandom()) | 21'h000800);
+      handshake_reset_stage(9, 21'($urandom()) | 21'h000400);
+    end
+    wanted = handshake_reset_staged;
+    handshake_reset_commit_fire(core, apb, offset);
+
+    // registers, read no earlier than 16 apb_clk cycles after the change they show
+    if (core) handshake_reset_after_core_rise(16);
+    if (core && !apb) handshake_reset_wait_commit(name);
+    wait_apb_ready();
+    apb_wait(2);
+    if (!core) while (apb_cycle < apb_fall_edge + 20) apb_wait(1);
+    apb_read(12'h008, status);
+    read_masks = old_masks;
+    foreach (read_masks[i]) if (!core || i == 0 || i >= 8) begin
+      apb_read(12'h040 + 12'(4 * i), data);
+      read_masks[i] = data[20:0];
+    end
+    taken = 1;
+    changed = 0;
+    foreach (read_masks[i]) begin
+      if (read_masks[i] != wanted[i]) taken = 0;
+      if (read_masks[i] != old_masks[i]) changed = 1;
+    end
+    refused = status[3];
+    if (status[2]) handshake_reset_miss(name, "commit_busy still high");
+    if (status[1] || status[16:8] != 256)
+      handshake_reset_miss(name, $sformatf("walk_busy %0d, walk_set %0d", status[1], status[16:8]));
+
+    if (core && apb) begin
+      if (refused) handshake_reset_miss(name, "commit_refused set after both resets");
+      foreach (wanted[i]) wanted[i] = 0;
+      foreach (read_masks[i]) if (read_masks[i] != 0) begin
+        handshake_reset_miss(name, $sformatf("ACTIVE%0d reads %06x after both resets", i, read_masks[i]));
+        break;
+      end
+    end else if (apb) begin
+      if (refused) handshake_reset_miss(name, "commit_refused set after an APB reset");
+      if (refuse) wanted = old_masks;
+      if (refuse ? changed : !taken)
+        handshake_reset_miss(name, refuse ? "a refused commit changed the masks" : "the commit did not take effect");
+    end else if (refuse) begin
+      if (refused && changed) handshake_reset_miss(name, "commit_refused set, but the masks changed");
+      if (!refused && !taken) handshake_reset_miss(name, "neither taken nor refused");
+      if (refused) wanted = old_masks;
+    end else begin
+      if (!taken) handshake_reset_miss(name, "the walk commit did not take effect");
+      if (refused) handshake_reset_miss(name, "commit_refused set");
+    end
+    foreach (handshake_reset_staged[i]) if (i == 0 || i >= 8)
+      handshake_reset_expect(name, 12'h010 + 12'(4 * i), 32'(handshake_reset_staged[i]));
+    if (refused) apb_write(12'h008, 32'h8);
+
+    // the hash at the ports
+    if (core) wait_ready();
+    handshake_reset_traffic(name, wanted);
+    handshake_reset_active = read_masks;
+  endtask
+
+  task automatic handshake_reset_commit_sweep(string sweep, bit core, bit apb, int first, int last,
+                                              bit refuse);
+    bit [20:0] masks [10];
+    int taken_count = 0;
+    int refused_count = 0;
+    int last_taken = first - 1;
+    int first_refused = last + 1;
+    foreach (masks[i]) masks[i] = (core && apb) ? 21'd0 : 21'($urandom());
+    masks[8] = 21'h0a5a5a;
+    masks[9] = 21'h135135;
+    handshake_reset_prepare(masks);
+    for (int offset = first; offset <= last; offset++) begin
+      bit taken;
+      bit refused;
+      handshake_reset_commit($sformatf("%s %0d", sweep, offset), core, apb, offset, refuse, taken, refused);
+      if (taken && !refused) begin
+        taken_count++;
+        last_taken = offset;
+      end
+      if (refused) begin
+        refused_count++;
+        if (offset < first_refused) first_refused = offset;
+      end
+    end
+    $display("%s: %0d phases, %0d taken, %0d refused", sweep, last - first + 1, taken_count, refused_count);
+    if (refuse && core && !apb && last_taken > first_refused)
+      handshake_reset_miss(sweep, $sformatf("taken at %0d after a refusal at %0d", last_taken, first_refused));
+  endtask
+
+  // the status handshake runs freely, so each core case first restarts it with a reset of its
+  // own and aims offset clk edges after a fixed point, and the APB cases count apb_clk edges
+  // from a reference taken once, which an APB reset alone does not move
+  task automatic handshake_reset_status(string name, bit core, bit apb, int offset, longint reference);
+    bit [31:0] data;
+    int bad;
+    handshake_reset_cases++;
+    if (core) begin
+      @(posedge apb_clk);
+      core_reset(CORE_RESET_CYCLES, 0.3);
+      reference = cycle;
+      while (cycle < reference + 96 + offset) tick();
+      handshake_reset_pins(core, apb);
+      handshake_reset_after_core_rise(16);
+      wait_apb_ready();
+      apb_wait(2);
+      if (apb) foreach (handshake_reset_active[i]) handshake_reset_active[i] = 0;
+      handshake_reset_expect(name, 12'h008, 32'd256 << 8, 32'h0001_ff0f);
+      handshake_reset_expect(name, 12'h00C, 0);
+      handshake_reset_expect(name, 12'h060, 32'(handshake_reset_active[8]));
+      wait_ready();
+      apb_wait(4);
+      handshake_reset_expect(name, 12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff0f);
+    end else begin
+      longint target = reference + 6 * ((apb_cycle - reference) / 6 + 2) + offset;
+      while (apb_cycle < target) apb_wait(1);
+      #4.0;
+      void'(send(0, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1, 0, 1));
+      handshake_reset_errors++;
+      handshake_reset_pins(core, apb);
+      wait_apb_ready();
+      apb_wait(2);
+      handshake_reset_expect(name, 12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff0f);
+      apb_wait(16);
+      handshake_reset_expect(name, 12'h00C, 32'(handshake_reset_errors));
+    end
+
+    // still running: a parity error shows within 16 apb_clk cycles
+    bad = send(1, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1, 0, 1);
+    handshake_reset_errors++;
+    wait_response(bad);
+    apb_wait(16);
+    handshake_reset_expect(name, 12'h00C, 32'(handshake_reset_errors));
+  endtask
+
+  task automatic handshake_reset_status_sweep(string sweep, bit core, bit apb, int count);
+    bit [20:0] masks [10];
+    longint reference = 0;
+    foreach (masks[i]) masks[i] = apb ? 21'd0 : 21'($urandom());
+    handshake_reset_prepare(masks);
+    if (!core) begin
+      @(posedge apb_clk);
+      core_reset(CORE_RESET_CYCLES, 0.3);
+      reference = apb_cycle;
+      wait_ready();
+      handshake_reset_errors = 0;
+    end
+    for (int offset = 0; offset < count; offset++)
+      handshake_reset_status($sformatf("%s %0d", sweep, offset), core, apb, offset, reference);
+    $display("%s: %0d phases", sweep, count);
+  endtask
+
+  task automatic handshake_reset_report(string run);
+    $display("%s: %0d handshake cases, %0d misses", run, handshake_reset_cases, handshake_reset_misses.size());
+    if (handshake_reset_misses.size() > 0)
+      fail($sformatf("%0d misses in the handshake reset sweeps, first %s", handshake_reset_misses.size(),
+                     handshake_reset_misses[0]));
+  endtask
+
+  // commit: the core logic reset at each clk edge from the first after the request rises to
+  // edge 40, at which the acknowledge falls on the APB side, or apb_pready falling at each
+  // apb_clk edge from the request's to the acknowledge's fall five edges later;
+  // status: every edge of one whole round trip, 48 clk or 6 apb_clk edges
+  task automatic handshake_reset_core();
+    handshake_reset_commit_sweep("commit walk, core reset", 1, 0, 0, 40, 0);
+    handshake_reset_commit_sweep("commit refused, core reset", 1, 0, 0, 40, 1);
+    handshake_reset_status_sweep("status, core reset", 1, 0, 48);
+    handshake_reset_report("core reset");
+  endtask
+
+  // a CTRL write whose access phase waits through an APB reset must be dropped with it,
+  // on a clean core, which would take zero masks at once, and on one that holds lines
+  task automatic handshake_reset_held_write(string name, bit clean);
+    bit [20:0] masks [10];
+    bit [20:0] read_masks [10];
+    bit [31:0] data;
+    bit [31:0] status;
+    bit error;
+    bit waited;
+    handshake_reset_cases++;
+    foreach (masks[i]) masks[i] = 21'($urandom()) | 21'h000100;
+    handshake_reset_prepare(masks);
+    if (clean) begin
+      core_reset(CORE_RESET_CYCLES, 0.5);
+      wait_ready();
+    end
+
+    // setup sampled at the edge at which apb_pready falls
+    fork
+      apb_reset(4, 0.5);
+      begin
+        apb_wait(1);
+        apb_transfer(1, 12'h004, 32'h1, data, error, waited);
+      end
+    join
+    if (!waited) fail($sformatf("%s: the CTRL write did not wait for the APB reset", name));
+    $display("%s: write completed %0d apb_clk edges after apb_rst_n rose, pslverr %0d", name,
+             apb_cycle - apb_rise_edge + 1, error);
+
+    wait_apb_ready();
+    apb_wait(40);
+    handshake_reset_wait_commit(name);
+    apb_read(12'h008, status);
+    if (status[3]) handshake_reset_miss(name, "commit_refused set by a write dropped with the APB reset");
+    foreach (read_masks[i]) begin
+      apb_read(12'h040 + 12'(4 * i), data);
+      read_masks[i] = data[20:0];
+    end
+    begin
+      int changed = 0;
+      int zero = 0;
+      foreach (masks[i]) if (read_masks[i] != masks[i]) begin
+        changed++;
+        if (read_masks[i] == 0) zero++;
+      end
+      if (changed > 0)
+        handshake_reset_miss(name, $sformatf("%0d ACTIVE registers changed, %0d of them to 0", changed, zero));
+    end
+    handshake_reset_expect(name, 12'h010, 0);
+    if (status[3]) apb_write(12'h008, 32'h8);
+
+    // the hash at the ports follows ACTIVE
+    if (clean) handshake_reset_traffic(name, read_masks);
+    handshake_reset_active = read_masks;
+  endtask
+
+  task automatic handshake_reset_apb();
+    handshake_reset_commit_sweep("commit at once, APB reset", 0, 1, 0, 5, 0);
+    handshake_reset_commit_sweep("commit refused, APB reset", 0, 1, 0, 5, 1);
+    handshake_reset_status_sweep("status, APB reset", 0, 1, 6);
+    handshake_reset_report("APB reset");
+  endtask
+
+  task automatic handshake_reset_both();
+    handshake_reset_commit_sweep("commit walk, both resets", 1, 1, 0, 40, 0);
+    handshake_reset_status_sweep("status, both resets", 1, 1, 48);
+    handshake_reset_report("both resets");
   endtask
 
   task automatic test_reset_both();
     rsp_ready_pct = '{90, 100};
     // from the random start, both resets at their minimum length
-    start_up(16, 4);
+    start_up(CORE_RESET_CYCLES, 4);
     check_registers();
     for (int i = 0; i < 200; i++) pool.push_back(line_in(2'($urandom()), 8'($urandom_range(5)), fresh_tag()));
     alloc_pct = 50;
@@ -1303,7 +1706,7 @@ module kestrel_sf_tb;
       generator = GEN_POOL;
       tick($urandom_range(400, 100));
       fork
-        core_reset(16, 0.25 * round + 0.1);
+        core_reset(CORE_RESET_CYCLES, 0.25 * round + 0.1);
         apb_reset(4, 0.2 * round + 0.1);
       join
       generator = GEN_NONE;
@@ -1317,6 +1720,7 @@ module kestrel_sf_tb;
     tick(1000);
     wait_quiet();
     sweep_tracked();
+    handshake_reset_both();
   endtask
 
   // one bank set under the replacement rules
@@ -1526,6 +1930,7 @@ module kestrel_sf_tb;
     start_up();
     for (int b = 0; b < 4; b++) replacement_case(2'(b), 8'(20 + 9 * b), 70);
     for (int b = 0; b < 4; b++) victim_traffic(2'(b), 8'(100 + 16 * b), 200);
+    directed_victim_backlog(8'd180, 40);
     sweep_tracked();
   endtask
 
@@ -1538,7 +1943,7 @@ module kestrel_sf_tb;
     longint bi_at;
     int p_tag;
     int q_tag;
-    core_reset(16, 0.3);
+    core_reset(CORE_RESET_CYCLES, 0.3);
     credit_enable = 0;
     wait_ready();
     fill_set(bank, set, 10, lines);
@@ -1573,7 +1978,7 @@ module kestrel_sf_tb;
       fill_set(2'(b), 8'd50, 8, lines);
       for (int i = 0; i < 8; i++) void'(send(0, lines[i], LOOKUP, 3'd0));
       wait_quiet();
-      core_reset(16, 0.4);
+      core_reset(CORE_RESET_CYCLES, 0.4);
       wait_ready();
       void'(send(1, line_in(2'(b ^ 1), 8'd7, fresh_tag()), READ_SHARED, 3'd1));
       wait_quiet();
@@ -1599,7 +2004,7 @@ module kestrel_sf_tb;
       for (int offset = 0; offset <= 6; offset++) held_eviction_trial(2'(b), 8'(30 + 7 * b + offset), offset);
     for (int offset = 2; offset <= 4; offset++)
       for (int sector = 0; sector < 2; sector++) spill_then_same_line(offset, sector[0]);
-    core_reset(16, 0.5);
+    core_reset(CORE_RESET_CYCLES, 0.5);
     credit_enable = 1;
     wait_ready();
     reset_then_walk();
@@ -1684,7 +2089,7 @@ module kestrel_sf_tb;
     int q;
     int late;
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.3);
+    core_reset(CORE_RESET_CYCLES, 0.3);
     credit_enable = 0;
     wait_ready();
     ptag_used.delete();
@@ -1748,7 +2153,7 @@ module kestrel_sf_tb;
     bit [30:0] lines [$];
     int gaps [4] = '{0, 1, 2, 4};
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.45);
+    core_reset(CORE_RESET_CYCLES, 0.45);
     wait_ready();
     ptag_used.delete();
     for (int b = 0; b < 2; b++) begin
@@ -1798,7 +2203,7 @@ module kestrel_sf_tb;
     int moved;
     int t;
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.4);
+    core_reset(CORE_RESET_CYCLES, 0.4);
     wait_ready();
     ptag_used.delete();
     if (model.masks[8] != 0) fail("walk_evict_moved: MASK8 is not 0 at the start");
@@ -1904,7 +2309,7 @@ module kestrel_sf_tb;
     bit [30:0] spilled;
     longint since;
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.3);
+    core_reset(CORE_RESET_CYCLES, 0.3);
     credit_enable = 0;
     wait_ready();
     ptag_used.delete();
@@ -1973,7 +2378,7 @@ module kestrel_sf_tb;
     longint base;
     int t [2];
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.3);
+    core_reset(CORE_RESET_CYCLES, 0.3);
     credit_enable = !spill;
     wait_ready();
     ptag_used.delete();
@@ -2021,6 +2426,188 @@ module kestrel_sf_tb;
     expect_words("walk_behind_replay", since, evicted);
   endtask
 
+  // directed cases for the bank's holds and queues
+
+  function automatic bit directed_answered(int tag, longint since, int limit);
+    return response_edge.exists(tag) && response_edge[tag] <= since + limit;
+  endfunction
+
+  // spill tag 0 goes to set 60 and tag 1 to set 61, then a LOOKUP of the line that tag 1 evicts
+  // reaches the input-queue head as that spill's entry is released, with the link stopped
+  task automatic directed_spill_window(bit [1:0] bank, int offset);
+    set_image_t image [2];
+    set_image_t one;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    bit [30:0] spill [2];
+    bit [30:0] x;
+    longint since;
+    longint base;
+    longint bi_x;
+    int q;
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    ptag_used.delete();
+    // the simulator can hand an inout a stale copy of an indexed image, so fill through a local
+    for (int s = 0; s < 2; s++) begin
+      image_clear(one);
+      lines.delete();
+      for (int i = 0; i < 10; i++) lines.push_back(case_line(bank, 8'(60 + s)));
+      image_fill(one, expected, lines);
+      image[s] = one;
+    end
+    wait_quiet();
+    if (expected.size() != 0) fail("directed_spill_window: filling sets 60 and 61 evicted a line");
+
+    for (int s = 0; s < 2; s++) begin
+      spill[s] = case_line(bank, 8'(60 + s));
+      one = image[s];
+      image_step(one, evicted, spill[s], READ_SHARED, 3'd0);
+    end
+    if (evicted.size() != 2) fail("directed_spill_window: the two spills were predicted to evict nothing");
+    x = evicted[1].word[30:0];
+    tick(4);
+    since = cycle;
+    base = cycle + 3;
+    void'(send(0, spill[0], READ_SHARED, 3'd0, base));
+    void'(send(1, spill[1], READ_SHARED, 3'd0, base + 8));
+    q = send(offset % 2, x, LOOKUP, 3'd1, base + 8 + offset);
+    while (cycle < base + 120) tick();
+    if (bi_count_since(since) != 0) fail("directed_spill_window: back-invalidation without credits");
+    credit_enable = 1;
+    wait_quiet();
+    expect_words($sformatf("directed_spill_window offset %0d", offset), since, evicted);
+    bi_x = bi_edge_of(x, since);
+    if (response_word[q][22] || response_edge[q] < bi_x)
+      fail($sformatf("directed_spill_window offset %0d: LOOKUP of the evicted line answered hit %0d at edge %0d, its word left at %0d",
+                     offset, response_word[q][22], response_edge[q], bi_x));
+  endtask
+
+  // with four spills waiting for the link the bank holds allocating requests and nothing else
+  task automatic directed_spill_tags(bit [1:0] bank);
+    set_image_t image [5];
+    set_image_t step;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    bit [30:0] kept [2];
+    longint since;
+    longint base;
+    int first;
+    int t [2];
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.4);
+    credit_enable = 0;
+    wait_ready();
+    ptag_used.delete();
+    first = next_tag;
+
+    // sets 70 to 73 full, set 74 with two lines
+    for (int s = 0; s < 5; s++) begin
+      image_clear(step);
+      lines.delete();
+      for (int i = 0; i < (s < 4 ? 10 : 2); i++) lines.push_back(case_line(bank, 8'(70 + s)));
+      image_fill(step, expected, lines);
+      image[s] = step;
+    end
+    wait_quiet();
+    if (expected.size() != 0) fail("directed_spill_tags: filling sets 70 to 74 evicted a line");
+    kept[0] = image[4].line[0];
+    kept[1] = image[4].line[1];
+    since = cycle;
+
+    // spill tags 0 to 2 wait for the link
+    for (int s = 0; s < 3; s++) begin
+      step = image[s];
+      replace_step(step, evicted, case_line(bank, 8'(70 + s)), READ_SHARED, 3'd0, s % 2);
+    end
+
+    // the second of two requests to one line waits in the replay queue behind the first
+    base = cycle + 3;
+    t[0] = send(0, kept[0], LOOKUP, 3'd1, base);
+    t[1] = send(1, kept[0], LOOKUP, 3'd2, base);
+    while (cycle < base + 60) tick();
+    for (int i = 0; i < 2; i++)
+      if (!directed_answered(t[i], base, 60))
+        fail($sformatf("directed_spill_tags: LOOKUP %0d of set 74 waited for the link", i));
+
+    // a fourth spill leaves four tags free
+    step = image[3];
+    replace_step(step, evicted, case_line(bank, 8'd73), READ_SHARED, 3'd0, 1);
+    tick(10);
+    base = cycle;
+    t[0] = send(0, kept[1], RELEASE, 3'd5);
+    while (cycle < base + 60) tick();
+    if (!directed_answered(t[0], base, 60)) fail("directed_spill_tags: RELEASE on port 0 waited for the link");
+
+    // the next pair lands in input-queue entries 15 and 0, and only the allocating one must wait
+    while ((next_tag - first) % 16 != 15) begin
+      base = cycle;
+      t[0] = send(0, kept[1], LOOKUP, 3'd3);
+      while (cycle < base + 30) tick();
+      if (!directed_answered(t[0], base, 30)) fail("directed_spill_tags: LOOKUP of set 74 waited for the link");
+    end
+    base = cycle + 3;
+    t[0] = send(0, kept[1], LOOKUP, 3'd4, base);
+    t[1] = send(1, case_line(bank, 8'd75), READ_EXCL, 3'd6, base);
+    while (cycle < base + 100) tick();
+    if (accept_edge[t[0]] != accept_edge[t[1]]) fail("directed_spill_tags: the pair was not accepted at one edge");
+    if (!directed_answered(t[0], base, 100)) fail("directed_spill_tags: LOOKUP beside READ_EXCL waited for the link");
+    if (response_edge.exists(t[1]))
+      fail("directed_spill_tags: READ_EXCL answered while four spills waited for the link");
+    if (bi_count_since(since) != 0) fail("directed_spill_tags: back-invalidation without credits");
+    credit_enable = 1;
+    wait_quiet();
+    expect_words("directed_spill_tags", since, evicted);
+  endtask
+
+  // victim hits and evicting allocations from banks 0 and 1 at once, so that both queue for victim
+  // bank 0 and each bank's victim-request queue runs several entries deep
+  task automatic directed_victim_backlog(bit [7:0] first_set, int rounds);
+    bit [30:0] lines [2][$];
+    bit [30:0] low [$];
+    bit [30:0] found [$];
+    bit [30:0] victims [2][$];
+    int hits [2];
+    int allocs [2];
+    rsp_ready_pct = '{100, 100};
+    for (int b = 0; b < 2; b++)
+      for (int s = 0; s < 32; s++)
+        for (int i = 0; i < 10; i++) begin
+          bit [30:0] a = line_in(2'(b), first_set + 8'(s), fresh_tag());
+          lines[b].push_back(a);
+          void'(send(b, a, READ_SHARED, 3'(i % 7)));
+        end
+    wait_quiet();
+    for (int b = 0; b < 2; b++) begin
+      low.delete();
+      for (int i = 0; i < 160; i++) low.push_back(lines[b][i]);
+      find_victims(low, found);
+      if (found.size() != 32)
+        fail($sformatf("directed_victim_backlog: bank %0d holds %0d victim lines in 16 full sets", b, found.size()));
+      victims[b] = found;
+    end
+
+    // chiplet 7 holds none of these lines, so its RELEASE changes nothing but still rewrites the row
+    hits = '{0, 0};
+    allocs = '{0, 0};
+    for (int r = 0; r < rounds; r++)
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 2; i++) begin
+          void'(send(b, line_in(2'(b), first_set + 8'(16 + allocs[b] % 16), fresh_tag()), READ_SHARED, 3'($urandom())));
+          allocs[b]++;
+        end
+        for (int i = 0; i < 3; i++) begin
+          void'(send(b, victims[b][2 * (hits[b] % 16) + (hits[b] / 16) % 2], RELEASE, 3'd7));
+          hits[b]++;
+        end
+      end
+    wait_quiet();
+  endtask
+
   // credits held by the slice are void after a core reset, and down-link pulses count for nothing
   task automatic credit_reset();
     set_image_t image;
@@ -2033,7 +2620,7 @@ module kestrel_sf_tb;
     longint base;
     longint link_edge;
     rsp_ready_pct = '{100, 100};
-    core_reset(16, 0.6);
+    core_reset(CORE_RESET_CYCLES, 0.6);
     credit_enable = 1;
     wait_ready();
     ptag_used.delete();
@@ -2057,7 +2644,7 @@ module kestrel_sf_tb;
     credit_enable = 0;
     credit_while_down = 1;
     fork
-      core_reset(16, 0.5);
+      core_reset(CORE_RESET_CYCLES, 0.5);
       begin
         @(negedge rst_n);
         @(posedge clk);
