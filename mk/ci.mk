@@ -1,13 +1,21 @@
 # landing checks
 SIGNOFF_CI = build/signoff-ci
 
-.PHONY: ci ci-function ci-flow ci-early
+CI_JOBS ?= 3
 
-ci: ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-function-top ci-function-bank ci-flow ci-early
 
-ci-function:
+# the top's and the bank's function checks and the bank's flow side by side
+ci:
+	$(MAKE) -j $(CI_JOBS) ci-function ci-flow ci-early
+
+ci-function: ci-function-top ci-function-bank
+
+ci-function-top:
 	signoff run signoff/kestrel_sf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/kestrel_sf -j 8
-	signoff run signoff/ksf_bank.toml --only lock,design,bench --out $(SIGNOFF_CI)/ksf_bank -j 8
+
+ci-function-bank:
+	signoff run signoff/ksf_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/ksf_bank -j 8
 
 # the bank through global placement, its equivalence and the floorplan targets
 ci-flow: place-ksf_bank check-floorplan check-eq
