@@ -552,7 +552,7 @@ Floorplan
 
 The top is a rectangle of 425.57 x 155.52 um: a west margin of 2.16 um, four bank pitches (the bank width and an 8 um channel, rounded to 0.432 um so that every bank's clock pin lands on an M5 track) and an east column of 48.4 um. It is 1.35 um of north margin, the bank's 130.68 um and a south strip of 23.49 um high. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
 
-A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width is the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height. Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. The issue registers sit at the centroid of the five address-pin groups, and the input and replay queues between the spine and the south pins. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
+A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width was set at RTL freeze from the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height, to 1,581 sites (85.37 um). It is a constant of the flow now, and the floorplan stage reports the starting utilization of the netlist against it (54.0%). Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. Placement is timing-driven, with no region for any unit. It puts the issue registers (SRAM address and enable, slot and in-flight registers) in the spine at about (44, 45) um, between the two lower tag SRAMs and the replacement SRAM, and the input and replay queues between them and the south pins. The ECO of revision B added its 159 cells and five flops beside them, on two existing clock leaves, in chains of 711 to 713 flops. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
 
 Clock tree
 ----------
