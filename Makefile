@@ -126,3 +126,4 @@ model:
 .PHONY: model
 
 include mk/eco.mk
+include mk/eco_layout.mk
