@@ -331,6 +331,165 @@
     expect_words("lookup_victim_order", since, evicted);
   endtask
 
+  // a line held nowhere whose address bits 19:10 are those of the given line
+  function automatic bit [30:0] alias_line(bit [1:0] bank, bit [7:0] set, bit [30:0] held);
+    bit [20:0] tag;
+    do tag = {1'b0, 10'($urandom()), held[19:10]};
+    while (tag[19:10] == held[29:20]);
+    return line_in(bank, set, tag);
+  endfunction
+
+  // every request of a burst answered within the bound, or the set is taken as blocked
+  task automatic burst_wait(string name, int tags [$], int bound);
+    longint start = cycle;
+    int open;
+    do begin
+      tick();
+      open = 0;
+      foreach (tags[i]) if (!response_edge.exists(tags[i])) open++;
+    end while (open > 0 && cycle - start < bound);
+    if (open > 0) fail($sformatf("%s: %0d requests of the set unanswered after %0d edges", name, open, bound));
+  endtask
+
+  // lookups bound for the victim bank, kind 0 missing there and kind 1 hitting, at the given ports
+  // and edges, then a main hit and an allocating miss of the set right behind them
+  task automatic victim_miss_burst(string name, inout set_image_t image, inout bi_record_t evicted [$],
+                                   input bit [1:0] bank, input bit [7:0] set, input int kind [$],
+                                   input int port [$], input int offset [$], inout int slowest, inout int span);
+    int tags [$];
+    int later [$];
+    int all [$];
+    longint base = cycle + 3;
+    longint last = base;
+    longint done = 0;
+    foreach (kind[i]) begin
+      bit [30:0] a = kind[i] == 0 ? alias_line(bank, set, image.line[8 + i % 2]) : image.line[8 + i % 2];
+      burst_send(image, evicted, port[i], a, LOOKUP, 3'(i), base + offset[i], tags);
+      if (base + offset[i] > last) last = base + offset[i];
+    end
+    burst_send(image, evicted, 0, image.line[$urandom_range(7)], LOOKUP, 3'd6, last + 2, later);
+    burst_send(image, evicted, 1, case_line(bank, set), READ_SHARED, 3'd7, last + 3, later);
+    all = tags;
+    foreach (later[i]) all.push_back(later[i]);
+    burst_wait(name, all, 120);
+    wait_quiet();
+    burst_check(name, all);
+
+    // a main answer comes 8 edges after its request, one from the victim bank 12 or more
+    foreach (tags[i]) begin
+      int latency = int'(response_edge[tags[i]] - accept_edge[tags[i]]);
+      if (latency <= 10)
+        fail($sformatf("%s: lookup %0d answered %0d edges after its request, too early for the victim bank", name, i,
+                       latency));
+      if (latency > slowest) slowest = latency;
+      if (response_edge[tags[i]] > done) done = response_edge[tags[i]];
+    end
+
+    // together, n victim lookups are answered by edge 17 + 2(n - 1), and one at a time each would
+    // hold the set for about 17 edges
+    if (done - base > 20 + 2 * (tags.size() - 1))
+      fail($sformatf("%s: the lookups were not in flight together (last answered %0d edges after the first request)",
+                     name, done - base));
+    if (done - base > span) span = int'(done - base);
+  endtask
+
+  // lookups of lines held nowhere, with the partial tag of a victim-way line, issued within three
+  // edges of each other so that each goes to the victim bank and misses there
+  task automatic lookup_victim_miss(bit [1:0] bank, bit [7:0] set);
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    longint since;
+    int slowest = 0;
+    int span = 0;
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.7);
+    credit_enable = 1;
+    wait_ready();
+    ptag_used.delete();
+    image_clear(image);
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(bank, set));
+    image_fill(image, expected, lines);
+    wait_quiet();
+    since = cycle;
+
+    // two misses, at one edge on both ports, then up to three edges apart on one port
+    for (int gap = 0; gap <= 3; gap++)
+      victim_miss_burst($sformatf("lookup_victim_miss pair %0d apart", gap), image, evicted, bank, set, '{0, 0},
+                        '{0, gap == 0}, '{0, gap}, slowest, span);
+
+    // four misses, one an edge on one port and two an edge on both
+    victim_miss_burst("lookup_victim_miss four on one port", image, evicted, bank, set, '{0, 0, 0, 0},
+                      '{0, 0, 0, 0}, '{0, 1, 2, 3}, slowest, span);
+    victim_miss_burst("lookup_victim_miss four on both ports", image, evicted, bank, set, '{0, 0, 0, 0},
+                      '{0, 1, 0, 1}, '{0, 0, 1, 1}, slowest, span);
+
+    // one miss and one hit in the victim bank, either first
+    for (int gap = 1; gap <= 3; gap++) begin
+      victim_miss_burst($sformatf("lookup_victim_miss miss then hit %0d apart", gap), image, evicted, bank, set,
+                        '{0, 1}, '{gap % 2, 0}, '{0, gap}, slowest, span);
+      victim_miss_burst($sformatf("lookup_victim_miss hit then miss %0d apart", gap), image, evicted, bank, set,
+                        '{1, 0}, '{0, gap % 2}, '{0, gap}, slowest, span);
+    end
+    expect_words("lookup_victim_miss", since, evicted);
+    $display("lookup_victim_miss bank %0d set %0d: slowest lookup %0d edges, longest burst %0d edges", bank, set,
+             slowest, span);
+  endtask
+
+  // a one-port stream of same-set lookups, one a cycle, of main hits and of misses without a
+  // partial-tag match, then with one lookup in it that goes to the victim bank
+  task automatic lookup_stream(bit [1:0] bank, bit [7:0] set);
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [30:0] lines [$];
+    int port = bank % 2;
+    int worst [3][2];
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.45);
+    credit_enable = 1;
+    wait_ready();
+    ptag_used.delete();
+    image_clear(image);
+    for (int i = 0; i < 10; i++) lines.push_back(case_line(bank, set));
+    image_fill(image, expected, lines);
+    wait_quiet();
+
+    // round 0 plain, round 1 with a victim hit at request 20, round 2 with a victim miss there
+    for (int round = 0; round < 3; round++) begin
+      string name;
+      int tags [$];
+      int victim_at = round == 0 ? 48 : 20;
+      longint base = cycle + 3;
+      name = $sformatf("lookup_stream round %0d", round);
+      worst[round] = '{0, 0};
+      for (int i = 0; i < 48; i++) begin
+        bit [30:0] a;
+        if (i == victim_at) a = round == 1 ? image.line[8 + port] : alias_line(bank, set, image.line[9 - port]);
+        else if (i % 3 == 2) a = case_line(bank, set);
+        else a = image.line[(5 * i) % 8];
+        burst_send(image, evicted, port, a, LOOKUP, 3'(i), base + i, tags);
+      end
+      wait_quiet();
+      burst_check(name, tags);
+
+      // the guarantee covers the stream up to the lookup bound for the victim bank
+      foreach (tags[i]) begin
+        int latency = int'(response_edge[tags[i]] - accept_edge[tags[i]]);
+        if (accept_edge[tags[i]] != base + i)
+          fail($sformatf("%s: lookup %0d accepted at edge %0d, not %0d", name, i, accept_edge[tags[i]], base + i));
+        if (i < victim_at && latency > 10)
+          fail($sformatf("%s: lookup %0d answered %0d edges after its request", name, i, latency));
+        if (latency > worst[round][i >= victim_at]) worst[round][i >= victim_at] = latency;
+      end
+    end
+    $display("lookup_stream bank %0d set %0d: slowest %0d edges, then %0d and %0d ahead of a victim hit and miss",
+             bank, set, worst[0][0], worst[1][0], worst[2][0]);
+    $display("lookup_stream bank %0d set %0d: slowest %0d and %0d from the victim hit and miss on", bank, set,
+             worst[1][1], worst[2][1]);
+  endtask
+
   // cases of the same-set lookup rule, each inside an existing run
   task automatic lookup_cases();
     case (test_name)
@@ -338,8 +497,14 @@
         lookup_overlap(2'd2, 8'd61);
         lookup_overlap(2'd1, 8'd200);
       end
-      "latency": for (int b = 0; b < 4; b++) lookup_behind_update(2'(b), 8'(70 + b));
-      "eviction_order": for (int b = 0; b < 4; b++) lookup_victim_order(2'(b), 8'(140 + b));
+      "latency": begin
+        for (int b = 0; b < 4; b++) lookup_behind_update(2'(b), 8'(70 + b));
+        for (int b = 0; b < 4; b++) lookup_stream(2'(b), 8'(120 + 9 * b));
+      end
+      "eviction_order": begin
+        for (int b = 0; b < 4; b++) lookup_victim_order(2'(b), 8'(140 + b));
+        for (int b = 0; b < 4; b++) lookup_victim_miss(2'(b), 8'(180 + 13 * b));
+      end
       "walk": lookup_walk();
       "spill_hold": begin
         lookup_spill(2'd3, 8'd90);
