@@ -15,13 +15,14 @@ endef
 checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop check-feed-points
 
 # unknown control outputs after reset
+X_RTL_ROOT ?=
 check-x:
 	@mkdir -p $(CHECKS)/x
 	$(call patched_rtl,$(CHECKS)/x/bad,$(BAD_RTL)/port_reset_open.patch)
 	python3 scripts/rtl_files.py --root $(CHECKS)/x/bad tests/cases/x_check_tb.sv > $(CHECKS)/x/bad.f
 	! $(call simulate,$(CHECKS)/x/bad.f,x_check_tb,$(CHECKS)/x/bad.log)
 	grep -q "unknown core control" $(CHECKS)/x/bad.log
-	python3 scripts/rtl_files.py tests/cases/x_check_tb.sv > $(CHECKS)/x/files.f
+	python3 scripts/rtl_files.py $(if $(X_RTL_ROOT),--root $(X_RTL_ROOT)) tests/cases/x_check_tb.sv > $(CHECKS)/x/files.f
 	$(call simulate,$(CHECKS)/x/files.f,x_check_tb,$(CHECKS)/x/x.log)
 	grep "^X CHECK PASS" $(CHECKS)/x/x.log
 
@@ -63,15 +64,16 @@ FLAT_TOP_STAGE ?= final
 FLAT_CHECKS = func-SS func-TT func-FF shift-SS shift-FF
 FLAT_SDC ?= constraints/kestrel_sf.sdc
 FLAT_OUT ?= $(CHECKS)/flat
+FLAT_BANK ?= $(BUILD)/ksf_bank
 flat_top_spef = $(if $(filter final,$(FLAT_TOP_STAGE)),$(BUILD)/kestrel_sf/final.spef,none)
 check-timing-flat:
 	@mkdir -p $(FLAT_OUT)
-	@for file in $(BUILD)/kestrel_sf/$(FLAT_TOP_STAGE).v $(BUILD)/ksf_bank/final.v $(BUILD)/ksf_bank/final.spef \
+	@for file in $(BUILD)/kestrel_sf/$(FLAT_TOP_STAGE).v $(FLAT_BANK)/final.v $(FLAT_BANK)/final.spef \
 	  $(filter-out none,$(flat_top_spef)); do test -f $$file || { echo "FAIL flat: no $$file"; exit 1; }; done
 	@pids=""; for check in $(FLAT_CHECKS); do \
 	  MODE=$${check%-*} CORNER=$${check#*-} OUT=$(FLAT_OUT)/$${check%-*}_$${check#*-} SDC=$(FLAT_SDC) \
 	  TOP_NETLIST=$(BUILD)/kestrel_sf/$(FLAT_TOP_STAGE).v TOP_SPEF=$(flat_top_spef) \
-	  BANK_NETLIST=$(BUILD)/ksf_bank/final.v BANK_SPEF=$(BUILD)/ksf_bank/final.spef \
+	  BANK_NETLIST=$(FLAT_BANK)/final.v BANK_SPEF=$(FLAT_BANK)/final.spef \
 	  timeout 2400 sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_OUT)/$${check%-*}_$${check#*-}.log 2>&1 & \
 	  pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \

@@ -44,3 +44,53 @@ eco-scan: $(ECO_LAYOUT)/final.odb $(CHECKS)/cells/models.f
 	$(call simulate_netlist,$(ECO_LAYOUT)/scan/files.f,scan_shift_tb,$(ECO_LAYOUT)/scan/shift.log) \
 	  || { grep -m 20 ERROR $(ECO_LAYOUT)/scan/shift.log; exit 1; }
 	grep "^SCAN SHIFT PASS" $(ECO_LAYOUT)/scan/shift.log
+
+# own checks of revision B
+# every check runs in its own make with its log under ECO_CHECKS, so that one
+# failure does not hide the others
+ECO_CHECKS = $(CHECKS)/eco
+ECO_CHECK_STEPS = eco-scan eco-eq check-x-eco check-slvt-eco check-floorplan-eco check-timing-flat-eco \
+  check-issue-loop-eco check-traces-eco
+
+.PHONY: checks-eco check-x-eco check-slvt-eco check-floorplan-eco check-timing-flat-eco check-issue-loop-eco
+
+checks-eco:
+	@mkdir -p $(ECO_CHECKS)
+	@status=0; for step in $(ECO_CHECK_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > $(ECO_CHECKS)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step, see $(ECO_CHECKS)/$$step.log"; tail -20 $(ECO_CHECKS)/$$step.log; status=1; fi; \
+	done; exit $$status
+
+# unknown control outputs after reset, on the revised RTL
+check-x-eco:
+	$(call patched_rtl,$(ECO_CHECKS)/x/revision,eco/rtl.patch)
+	$(MAKE) --no-print-directory check-x CHECKS=$(ECO_CHECKS) X_RTL_ROOT=$(ECO_CHECKS)/x/revision
+
+check-slvt-eco: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_CHECKS)
+	! python3 scripts/slvt_share.py tests/cases/slvt_bad.v
+	python3 scripts/slvt_share.py $(ECO_LAYOUT)/final.v --module ksf_bank > $(ECO_CHECKS)/slvt.txt; \
+	  status=$$?; cat $(ECO_CHECKS)/slvt.txt; exit $$status
+
+# placement and scan targets of the revised layout
+# the outline and floorplan are frozen at the base's, so the starting
+# utilization is the base's own
+check-floorplan-eco: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_CHECKS)
+	! python3 scripts/check_floorplan.py ksf_bank tests/cases/floorplan_bad/bank.def tests/cases/floorplan_bad/bank.def > /dev/null
+	python3 scripts/check_floorplan.py ksf_bank $(ECO_START)/floorplan.def $(ECO_LAYOUT)/final.def > $(ECO_CHECKS)/floorplan.txt; \
+	  status=$$?; cat $(ECO_CHECKS)/floorplan.txt; exit $$status
+
+# flat timing of the base's top around the revised bank
+check-timing-flat-eco: $(ECO_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory check-timing-flat FLAT_BANK=$(ECO_LAYOUT) FLAT_OUT=$(ECO_CHECKS)/flat
+
+# the revision spends the issue loop's reserve and need only close in its cycle
+eco_issue_loop = RESULTS=$(ECO_LAYOUT) RESERVE=0 ENDPOINTS=eco/issue_loop_endpoints.tcl SDC=$(1) \
+  sta -exit scripts/issue_loop_slack.tcl > $(ECO_CHECKS)/issue_loop/$(2).log 2>&1
+check-issue-loop-eco: $(ECO_LAYOUT)/final.odb
+	@mkdir -p $(ECO_CHECKS)/issue_loop
+	! $(call eco_issue_loop,tests/cases/issue_loop_bad.sdc,bad)
+	grep -q "short of the reserve" $(ECO_CHECKS)/issue_loop/bad.log
+	$(call eco_issue_loop,constraints/ksf_bank.sdc,ksf_bank); \
+	  status=$$?; grep "issue loop:" $(ECO_CHECKS)/issue_loop/ksf_bank.log; exit $$status

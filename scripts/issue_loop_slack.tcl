@@ -1,5 +1,7 @@
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# RESERVE lowers the reserve for a revision that need only close in its cycle
 set reserve_limit 80
+if {[info exists ::env(RESERVE)]} { set reserve_limit $::env(RESERVE) }
 set results $::env(RESULTS)
 
 foreach vt {RVT LVT SLVT} {
