@@ -26,6 +26,41 @@ Levels
 
 The cell figures are those of the first synthesis with the replay queue at its largest accepted depth, which comes nearest the plan's 22,000 cells per bank. The top exceeds its first estimate of 15,000 by the sector table (about 5,000 cells, compared with both route entries every cycle) and the 64 response slots (about 4,900). The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
 
+The layout adds repair and tree cells to each level. The planned placed size, from the final layouts of the base revision (``make cell-classes``), is:
+
+.. list-table:: Placed cells
+   :header-rows: 1
+
+   * - class
+     - ``ksf_bank``
+     - ``kestrel_sf`` (own)
+   * - synthesized logic, registers and clock gates
+     - 15,935
+     - 24,479
+   * - clock tree
+     - 461
+     - 646
+   * - port buffers
+     - 356
+     - 389
+   * - setup repair
+     - 1,196
+     - 3,604
+   * - hold buffers (scan inputs, SRAM write data, input ports)
+     - 2,421
+     - 3,980
+   * - repeaters (the south strip's east-west nets)
+     - 2
+     - 2,046
+   * - ties
+     - 61
+     - 52
+   * - total
+     - 20,432
+     - 35,196
+
+The slice places about 117,000 cells of its own, taps, endcaps, fill and decap apart.
+
 .. list-table:: Top units
    :header-rows: 1
 
@@ -557,9 +592,9 @@ A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where ut
 Clock tree
 ----------
 
-The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 694 buffers in up to ten levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The SRAMs hang on the register tree. Each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin.
+The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 610 buffers in up to eleven levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The SRAMs hang on the register tree. Each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin.
 
-At SS, measured flat on the final layouts, the banks' registers are clocked at 375 to 443 ps, the top's at 422 to 465 ps and the SRAMs at 408 to 473 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (89.7 ps as built). ``apb_clk`` has its own tree of 44 buffers for 513 registers, at 262 to 274 ps.
+At SS, measured flat on the final layouts of commit 781a5c8, the banks' registers are clocked at 399 to 427 ps, the top's at 420 to 453 ps and the SRAMs at 429 to 446 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (53.8 ps as built). ``apb_clk`` has its own tree of 32 buffers for 514 registers, at 236 to 247 ps.
 
 Power grid
 ----------
