@@ -126,4 +126,5 @@ model:
 .PHONY: model
 
 include mk/eco.mk
+include mk/handoff.mk
 include mk/eco_layout.mk

@@ -24,12 +24,26 @@ ci-early: place-ksf_bank synth-kestrel_sf
 	signoff run signoff/ksf_bank.toml --early $(BUILD)/ksf_bank/place.def --out $(SIGNOFF_CI)/ksf_bank.early -j 8
 	signoff run signoff/kestrel_sf.toml --early $(BUILD)/kestrel_sf/synth.v --out $(SIGNOFF_CI)/kestrel_sf.early -j 8
 
-# every level to GDS, sign-off of each, then the project's own checks;
-# the bank's run must come first, since the top's levels check reads it
+# both revisions at both levels to GDS, the sign-off of each, then the own
+# checks of each revision. a top's levels check reads its bank's run, so the
+# two banks run first, side by side, and then the two tops.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS = build/signoff
+eco_views = $(REVISION_B_BANK_VIEWS) $(foreach kind,$(HANDOFF),$(REVISION_B_BANK)/views/ksf_bank.$(kind)) \
+  $(REVISION_B_TOP)/final.gds
 signoff: views
 	status=0; \
-	signoff run signoff/ksf_bank.toml -j 8 || status=1; \
-	signoff run signoff/kestrel_sf.toml -j 8 || status=1; \
+	{ $(MAKE) eco-synth && $(MAKE) eco-layout && $(MAKE) $(eco_views); } || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	for pair in "ksf_bank ksf_bank-eco" "kestrel_sf kestrel_sf-eco"; do \
+	  pids=""; for name in $$pair; do \
+	    signoff run signoff/$$name.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for name in $$pair; do echo "signoff/$$name.toml"; cat $(SIGNOFF_LOGS)/$$name.log; done; \
+	done; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks-eco || status=1; \
 	exit $$status
 .PHONY: signoff
