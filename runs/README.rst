@@ -86,3 +86,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - bank 3,687
      - ``r07_full_signoff.rst``
+   * - port traces across RTL versions and revision B
+     - ``kestrel_sf``
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r09_traces.rst``

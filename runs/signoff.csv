@@ -1,42 +1,62 @@
 name,figure,value
 kestrel_sf,bench_back_invalidations_per_cycle,0.714
 kestrel_sf,bench_bank_hit_cycles,8
-kestrel_sf,bench_cycles,41589
+kestrel_sf,bench_cycles,43229
 kestrel_sf,bench_lookups_per_cycle,2
-kestrel_sf,bench_max_outstanding_port0,25
+kestrel_sf,bench_max_outstanding_port0,26
 kestrel_sf,bench_max_outstanding_port1,23
 kestrel_sf,bench_victim_hit_cycles,12
-kestrel_sf,bench_victim_port_busy_pct,71.4
-kestrel_sf,cell_area_um2,5592.2
+kestrel_sf,bench_victim_port_busy_pct,71.7
+kestrel_sf,cell_area_um2,5540.4
 kestrel_sf,core_area_um2,28726.2
 kestrel_sf,die_area_um2,66185.3
-kestrel_sf,excepted_endpoints,4404
+kestrel_sf,excepted_endpoints,4406
 kestrel_sf,exceptions,12
-kestrel_sf,hold_slack_ns,0.007261
+kestrel_sf,hold_slack_ns,0.013802
 kestrel_sf,max_delays_ns,11.25
 kestrel_sf,period_ns,1.25
-kestrel_sf,power_mw,32.605
-kestrel_sf,setup_slack_ns,0.007411
-kestrel_sf,synth_cells,24735
-kestrel_sf,timed_endpoints,30282
-kestrel_sf,wire_length_um,538258
+kestrel_sf,power_mw,156.926
+kestrel_sf,setup_slack_ns,0.014849
+kestrel_sf,synth_cells,24903
+kestrel_sf,timed_endpoints,30286
+kestrel_sf,wire_length_um,543348
 ksf_bank,bench_back_invalidations_per_cycle,0.714
 ksf_bank,bench_bank_hit_cycles,8
-ksf_bank,bench_cycles,41589
+ksf_bank,bench_cycles,43229
 ksf_bank,bench_lookups_per_cycle,2
-ksf_bank,bench_max_outstanding_port0,25
+ksf_bank,bench_max_outstanding_port0,26
 ksf_bank,bench_max_outstanding_port1,23
 ksf_bank,bench_victim_hit_cycles,12
-ksf_bank,bench_victim_port_busy_pct,71.4
-ksf_bank,cell_area_um2,3687.17
+ksf_bank,bench_victim_port_busy_pct,71.7
+ksf_bank,cell_area_um2,3669.13
 ksf_bank,core_area_um2,11110.6
 ksf_bank,die_area_um2,11156.7
 ksf_bank,excepted_endpoints,0
 ksf_bank,exceptions,2
-ksf_bank,hold_slack_ns,0.012836
+ksf_bank,hold_slack_ns,0.009168
 ksf_bank,period_ns,1.25
-ksf_bank,power_mw,31.1127
-ksf_bank,setup_slack_ns,0.074104
+ksf_bank,power_mw,31.1235
+ksf_bank,setup_slack_ns,0.124529
 ksf_bank,synth_cells,16093
 ksf_bank,timed_endpoints,23766
-ksf_bank,wire_length_um,171295
+ksf_bank,wire_length_um,173344
+ksf_bank-eco,bench_back_invalidations_per_cycle,0.725
+ksf_bank-eco,bench_bank_hit_cycles,8
+ksf_bank-eco,bench_cycles,40029
+ksf_bank-eco,bench_lookups_per_cycle,2
+ksf_bank-eco,bench_max_outstanding_port0,26
+ksf_bank-eco,bench_max_outstanding_port1,23
+ksf_bank-eco,bench_victim_hit_cycles,12
+ksf_bank-eco,bench_victim_port_busy_pct,73.5
+ksf_bank-eco,cell_area_um2,3686.61
+ksf_bank-eco,core_area_um2,11110.6
+ksf_bank-eco,die_area_um2,11156.7
+ksf_bank-eco,excepted_endpoints,0
+ksf_bank-eco,exceptions,2
+ksf_bank-eco,hold_slack_ns,0.009731
+ksf_bank-eco,period_ns,1.25
+ksf_bank-eco,power_mw,31.1519
+ksf_bank-eco,setup_slack_ns,0.036099
+ksf_bank-eco,synth_cells,16260
+ksf_bank-eco,timed_endpoints,23786
+ksf_bank-eco,wire_length_um,177345

@@ -8,40 +8,31 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to GDS and through a full sign-off run, on the layouts of commit 861085f. The bank fails only on its own mutant draw, and the top on three slew pins, static IR drop and the levels check that follows the bank's verdict. Every miss stands in `signoff/pending` with its figure, and `runs/r07_full_signoff.rst` has the report lines. The ECO revision has not been started.
+Revision A (the base) is **signed off at both levels**: `signoff run` gave SIGNOFF PASS for `ksf_bank` (28 checks) and `kestrel_sf` (29, with the levels check on the bank's passing run), recorded in `runs/signoff.csv` from the layouts of commit 781a5c8. Revision B (the ECO, `eco/`) gave SIGNOFF PASS for `ksf_bank-eco` (29 checks, 164 cells added, none moved). Its top, `kestrel_sf-eco`, has **not** been signed off: its last run stopped at the frozen check, which refuses a start that is the final layout itself, and the corrected configuration was not run again. Release 1.0 is **not** marked: the `--release` runs and one `make signoff` from a clean checkout were not run. `signoff/pending` is empty.
 
-RTL freeze: the RTL of commit 8b5eac1. From there on an RTL change needs a reason from a report, a review or a failing test. At freeze the bank has 16,093 cells after synthesis (5,680 registers) and 20,710 placed, the top 24,742 cells after synthesis and 35,321 placed of its own, so the slice places 118,161 cells. The bank's core is 85.37 x 130.14 um (482 rows) at 54.0% starting utilization, and the top's die 425.57 x 155.52 um (66,185 um2). The port traces of that RTL over every bench run are kept in `tests/cases/traces/` (`make traces`, `make check-traces`).
+| target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | source |
+|---|---|---|---|---|---|
+| setup slack at SS, both modes | 0 | +124.5 ps | +36.1 ps | +14.8 ps | sign-off |
+| hold slack at SS and FF, both modes | 0 | +9.2 ps | +9.7 ps | +13.8 ps | sign-off |
+| issue loop at SS | 80 ps reserve (A), one cycle (B) | 124.1 ps | 18.5 ps | | `make check-issue-loop`, `make checks-eco` |
+| flat timing, func SS setup, FF hold | 0 | | | +27.4 ps, +4.9 ps | `make check-timing-flat` |
+| insertion delay at SS, flat; skew | 595 ps; 100 ps | | | 453 ps; 53.8 ps | `make check-timing-flat` |
+| static IR drop | 1% bank, 2% top | 0.55% | 0.55% | 1.06% | sign-off |
+| power at the workload (estimate) | | 31.1 mW | 31.2 mW | 156.9 mW with the banks | sign-off |
+| coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.0%, 98.6% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | sign-off |
+| ECO cells added, moved | 300 | | 164, 0 | | sign-off, `[frozen]` |
+| lookups per cycle, uniform addresses | 2.0 | | | 2.0 | bench |
+| placed cells of its own | | 20,432 | 20,596 | 35,196 | `make cell-classes` |
 
-| target | limit | ``ksf_bank`` | ``kestrel_sf`` | source |
-|---|---|---|---|---|
-| setup slack at SS, 1.25 ns, both modes | 0 | +74.1 ps | +7.4 ps | sign-off |
-| hold slack at SS and FF, both modes | 0 | +12.8 ps | +7.3 ps | sign-off |
-| issue-loop reserve at SS | 80 ps | 80.7 ps | | `make check-issue-loop` |
-| flat timing, func, SS setup and hold | 0 | | +8.3 ps, +21.7 ps | `make check-timing-flat` |
-| insertion delay at SS, flat | 595 ps | | 437 ps | `make check-timing-flat` |
-| skew over every register, flat | 100 ps | | 60.2 ps | `make check-timing-flat` |
-| clock-pin slew at typical | 60 ps | 26 ps | 28 ps | sign-off |
-| slew, capacitance, fanout | Liberty and SDC | pass | 3 pins over slew | sign-off |
-| SLVT share of cells | 35% | 3.2% | 5.8% | `make check-slvt` |
-| static IR drop | 1% bank, 2% top | 0.37% | **3.28%** | sign-off |
-| DRC, LVS, routing | no marker | pass | pass | sign-off |
-| lookups per cycle, uniform addresses | 2.0 | | 2.0 | bench, `workload` |
-| uncontended bank hit | 10 cycles | | 8 | bench, `latency` |
-| uncontended victim hit | 14 cycles | | 12 | bench, `latency` |
-| coverage, lines and branches | 90% | | 99.0%, 98.6% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | **22 of 30**, pass | 30 of 30, 20 of 20 | sign-off |
-| scan chain length | 1,000 flops | 710 | 758 | `make check-scan` |
-| channels between banks | 12 um | | 8.37 um | `make check-channels` |
-| starting utilization of the bank | 54% | 54.0% | | `make check-floorplan` |
-| power at the workload (estimate) | | 31.1 mW | 32.6 mW | sign-off |
+Sign-off figures: `runs/signoff.csv`; run records `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate.
 
-The sign-off figures come from the runs recorded in `runs/signoff.csv` (commit 861085f), the bench figures from the same run, and the figures of the project's own checks from their runs on the same layouts. Timing that involves the SRAMs rests on their typical-only views, so it is an estimate.
+Open:
 
-Open items, besides those in `signoff/pending`:
-
-- The project's flat timing check cannot read shift mode, because the timer holds the clock gates' output constant under `scan_en = 1`. Each level's own sign-off run times shift and passes.
-- The top's clock tree is the tree builder's, balanced to the banks' latency, and not yet the hand-placed trunk of the specification.
-- The IR figure rests on the default feed points; the die's feed points are not modeled yet.
+- `kestrel_sf-eco`: a full sign-off run with the corrected `[frozen]` start.
+- `make signoff` from a clean checkout (it now builds and signs off both revisions) was not run end to end; the recorded runs read layouts that make built in the working tree from the committed files.
+- `signoff run --release` on the four configurations, then release 1.0.
+- `make handoff` for revision B and the integration notes were written but not checked end to end.
 
 ## Building
 
