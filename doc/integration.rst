@@ -3,7 +3,7 @@ Kestrel-SF integration notes
 
 Kestrel-SF is delivered as the hard macro ``kestrel_sf``, 425.574 x 155.52 um in ASAP7 for an 800 MHz core clock. Four copies of the hard macro ``ksf_bank`` (85.374 x 130.68 um) stand along its north edge, and both levels are handed off with their own views. The behaviour at the ports is defined in the Kestrel-SF interface document, and the implementation in the Kestrel-SF specification. These notes give what is needed to place, feed, clock, reset and time the slice on the die.
 
-Neither level is signed off yet. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it. The figures below name the run that they come from.
+Both levels of revision A pass sign-off on the layouts built from commit 950f1f4, and the figures below are those of these layouts unless a figure names another run. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it.
 
 Views and corners
 -----------------
@@ -34,7 +34,7 @@ Views and corners
    * - ``manifest.sha256``
      - SHA-256 of every other file, for ``sha256sum -c``
 
-The 23 SRAMs and the register file have no layout in the kit, so the GDS holds them as empty cells of their own names, which the memory layouts must replace. The kit has one set of extraction rules, so one SPEF serves every corner.
+The 23 SRAMs, the register file among them, have no layout in the kit, so the GDS holds them as empty cells of their own names, which the memory layouts must replace. The kit has one set of extraction rules, so one SPEF serves every corner.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -63,7 +63,7 @@ The SRAMs have a typical Liberty view only, which every corner uses with a 10% d
 Pins
 ----
 
-Every signal pin of the top lies on its west, south or east edge. The north edge has none.
+Every signal pin of the top lies on its west, south or east edge, and the north edge has none. The positions are those of the abstracts.
 
 .. list-table:: ``kestrel_sf`` pins
    :header-rows: 1
@@ -87,7 +87,7 @@ Every signal pin of the top lies on its west, south or east edge. The north edge
    * - south
      - M3
      - ``rst_n``
-     - x = 186.34 to 186.35
+     - x = 186.336 to 186.354
    * - south
      - M3
      - ``req0_valid``, ``req0_data``, ``req0_ready``
@@ -158,11 +158,11 @@ The specification allows 3% of static drop on each rail, 1% inside a bank and 2%
    * - ``kestrel_sf``
      - the die's M8 straps
      - 2%
-     - 1.06% (7.41 mV)
+     - 1.06% (7.42 mV)
      - 1.01% (7.07 mV)
      - the back-invalidation register file
 
-The bank's figures are those of the sign-off IR check on the bank's final layout of commit 9ea29bf, and the top's those of the top's full sign-off run on the final layouts of the same commit. The other bank copies see the same strap pitch at other phases.
+The figures are those of each level's sign-off run. The other bank copies see the same strap pitch at other phases. The bank of revision B has 0.55% (3.85 mV) on ``VDD`` and 0.26% (1.79 mV) on ``VSS`` in its own sign-off run.
 
 Clocks
 ------
@@ -177,23 +177,23 @@ Clocks
      - TT
      - FF
    * - ``clk``, every register and SRAM
-     - 375.5 to 473.2 ps
-     - 277.4 to 358.3 ps
-     - 222.1 to 297.9 ps
+     - 399.4 to 453.3 ps
+     - 294.6 to 336.9 ps
+     - 235.0 to 271.7 ps
    * - ``clk``, mean at the port registers
-     - 421.8 ps
-     - 320.9 ps
-     - 263.1 ps
+     - 420.0 ps
+     - 313.5 ps
+     - 253.3 ps
    * - ``apb_clk``, every register
-     - 261.8 to 274.4 ps
-     - 191.8 to 201.9 ps
-     - 151.7 to 163.4 ps
+     - 236.3 to 246.9 ps
+     - 174.0 to 184.2 ps
+     - 137.7 to 149.3 ps
    * - ``apb_clk``, mean at the port registers
-     - 258.1 ps
-     - 191.3 ps
-     - 153.4 ps
+     - 233.3 ps
+     - 173.0 ps
+     - 139.1 ps
 
-The ranges are those of the project's flat timing check, and the means those of the top's sign-off run, both on the final layouts of commit 9ea29bf. The port budgets of the specification count from the mean arrival at the port registers. The fabric, the die-to-die layer and the APB master must therefore clock the registers that face the slice with that latency, or take any difference from their own share of each budget. The timing models carry the latency in their arcs, so a timing run with them needs no further adjustment.
+The ranges are those of the project's flat timing check over both levels, and the means those of the top's sign-off run. The port budgets of the specification count from the mean arrival at the port registers. The fabric, the die-to-die layer and the APB master must therefore clock the registers that face the slice with that latency, or take any difference from their own share of each budget. The timing models carry the latency in their arcs, so a timing run with them needs no further adjustment.
 
 Resets
 ------
