@@ -140,7 +140,7 @@ check-feed-points: $(BUILD)/kestrel_sf/grid.odb $(BUILD)/ksf_bank/final.odb
 .PHONY: check-feed-points
 
 # equivalence of the bank's synthesized and placed netlists
-check-eq:
+check-eq: $(BUILD)/ksf_bank/place.odb
 	! $(call check_equivalence,bad,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/bad,$(BAD_RTL)/candidate_priority.patch)
 	$(call check_equivalence,synth,$(BUILD)/ksf_bank/synth.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/synth)
 	$(call check_equivalence,place,$(BUILD)/ksf_bank/place.v,$(BUILD)/ksf_bank/stages,$(CHECKS)/eq/place)
