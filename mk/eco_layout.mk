@@ -50,9 +50,9 @@ eco-scan: $(ECO_LAYOUT)/final.odb $(CHECKS)/cells/models.f
 # failure does not hide the others
 ECO_CHECKS = $(CHECKS)/eco
 ECO_CHECK_STEPS = eco-scan eco-eq check-x-eco check-slvt-eco check-floorplan-eco check-timing-flat-eco \
-  check-issue-loop-eco check-traces-eco
+  check-issue-loop-eco check-traces-eco check-top-eco
 
-.PHONY: checks-eco check-x-eco check-slvt-eco check-floorplan-eco check-timing-flat-eco check-issue-loop-eco
+.PHONY: checks-eco check-top-eco check-x-eco check-slvt-eco check-floorplan-eco check-timing-flat-eco check-issue-loop-eco
 
 checks-eco:
 	@mkdir -p $(ECO_CHECKS)
@@ -60,6 +60,16 @@ checks-eco:
 	  if $(MAKE) --no-print-directory $$step > $(ECO_CHECKS)/$$step.log 2>&1; then echo "PASS $$step"; \
 	  else echo "FAIL $$step, see $(ECO_CHECKS)/$$step.log"; tail -20 $(ECO_CHECKS)/$$step.log; status=1; fi; \
 	done; exit $$status
+
+# revision B's top layout against revision A's
+# the sign-off's frozen check compares only the netlist here, so placement,
+# pins and outline are shown equal by the DEF itself. the bad copy moves one cell.
+check-top-eco: $(REVISION_B_TOP)/final.def
+	@mkdir -p $(ECO_CHECKS)/top
+	sed '0,/+ PLACED ( \([0-9]*\) /s//+ PLACED ( 1\1 /' $(BUILD)/kestrel_sf/final.def > $(ECO_CHECKS)/top/moved.def
+	! cmp -s $(ECO_CHECKS)/top/moved.def $(BUILD)/kestrel_sf/final.def
+	cmp $(REVISION_B_TOP)/final.def $(BUILD)/kestrel_sf/final.def
+	@echo "revision B's top layout equals revision A's"
 
 # unknown control outputs after reset, on the revised RTL
 check-x-eco:
