@@ -13,7 +13,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan place cts route eco final views check-floorplan tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: views
+# both revisions' views; make handoff adds the sign-off results
+all: views views-eco
 
 synth floorplan place cts route eco final views: %: %-ksf_bank %-kestrel_sf
 

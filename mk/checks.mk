@@ -109,7 +109,8 @@ check-channels:
 # that edits in progress do not change the stimulus. the reference RTL is
 # taken from its own commit.
 TRACE_REFERENCE ?= HEAD
-TRACE_BUILD = timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module kestrel_sf_tb
+# a build beside the sign-off runs took over 15 minutes, so the limit is 40
+TRACE_BUILD = timeout 2400 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) --top-module kestrel_sf_tb
 define trace_run
 rm -rf $(1) && mkdir -p $(1)/bench && git archive HEAD tb design.json | tar -x -C $(1)/bench
 python3 scripts/rtl_files.py --bench --bench-root $(1)/bench $(if $(2),--root $(2)) tests/traces/ksf_port_trace.sv > $(1)/files.f

@@ -32,9 +32,17 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = build/signoff
 eco_views = $(REVISION_B_BANK_VIEWS) $(foreach kind,$(HANDOFF),$(REVISION_B_BANK)/views/ksf_bank.$(kind)) \
   $(REVISION_B_TOP)/final.gds
+# revision B's synthesis and ECO write the files that its views are made from,
+# so each step runs in a make of its own
+views-eco: views
+	$(MAKE) eco-synth
+	$(MAKE) eco-layout
+	$(MAKE) $(eco_views) eco-top $(foreach kind,$(HANDOFF),$(REVISION_B_TOP)/views/kestrel_sf.$(kind))
+.PHONY: views-eco
+
 signoff: views
 	status=0; \
-	{ $(MAKE) eco-synth && $(MAKE) eco-layout && $(MAKE) $(eco_views); } || status=1; \
+	$(MAKE) views-eco || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \
 	for pair in "ksf_bank ksf_bank-eco" "kestrel_sf kestrel_sf-eco"; do \
 	  pids=""; for name in $$pair; do \

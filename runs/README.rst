@@ -86,6 +86,16 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - bank 3,687
      - ``r07_full_signoff.rst``
+   * - closure of the base revision
+     - both
+     - sign-off
+     - bank +124.5, top +14.8
+     - 0
+     - bank +9.2, top +13.8
+     -
+     - 0 (deck)
+     - bank 3,669
+     - ``r08_closure.rst``
    * - port traces across RTL versions and revision B
      - ``kestrel_sf``
      - RTL simulation
@@ -96,3 +106,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      -
      -
      - ``r09_traces.rst``
+   * - revision B, ECO on the routed bank
+     - ``ksf_bank``
+     - sign-off
+     - +36.1
+     - 0
+     - +9.7
+     -
+     - 0 (deck)
+     - 3,687
+     - ``r10_revision_b_eco.rst``

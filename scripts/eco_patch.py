@@ -1667,4 +1667,9 @@ def main():
 
 
 if __name__ == "__main__":
+    # sets of net names iterate in the order of their string hashes, which
+    # decides between equal nets, so the patch repeats only with a fixed seed
+    if os.environ.get("PYTHONHASHSEED") != "0":
+        os.environ["PYTHONHASHSEED"] = "0"
+        os.execv(sys.executable, [sys.executable] + sys.argv)
     main()
