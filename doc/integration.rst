@@ -8,7 +8,7 @@ Both levels of revision A pass sign-off on the layouts built from commit 950f1f4
 Views and corners
 -----------------
 
-``make handoff`` builds one folder for each revision and level, ``build/handoff/<revision>/<level>/``, where the revision is ``A`` or ``B``. ``make`` alone builds the views of revision A only.
+``make handoff`` builds one folder for each revision and level, ``build/handoff/<revision>/<level>/``, where the revision is ``A`` or ``B``. ``make`` alone builds the views of both revisions without the sign-off results.
 
 .. list-table::
    :header-rows: 1

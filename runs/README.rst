@@ -116,3 +116,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - 3,687
      - ``r10_revision_b_eco.rst``
+   * - sign-off from a clean checkout, both revisions
+     - both
+     - sign-off
+     - A: bank +124.5, top +14.8; B: bank +42.7, top +14.8
+     - 0
+     - A: bank +9.2, top +13.8; B: bank +9.7, top +13.8
+     -
+     - 0 (deck)
+     - bank 3,669 (A), 3,687 (B)
+     - ``r11_clean_signoff.rst``

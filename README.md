@@ -8,31 +8,33 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-Revision A (the base) is **signed off at both levels**: `signoff run` gave SIGNOFF PASS for `ksf_bank` (28 checks) and `kestrel_sf` (29, with the levels check on the bank's passing run), recorded in `runs/signoff.csv` from the layouts of commit 781a5c8. Revision B (the ECO, `eco/`) gave SIGNOFF PASS for `ksf_bank-eco` (29 checks, 164 cells added, none moved). Its top, `kestrel_sf-eco`, has **not** been signed off: its last run stopped at the frozen check, which refuses a start that is the final layout itself, and the corrected configuration was not run again. Release 1.0 is **not** marked: the `--release` runs and one `make signoff` from a clean checkout were not run. `signoff/pending` is empty.
+Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` passed there, and `make checks-eco` passed every step run so far (the trace comparison and the top's DEF comparison of that run are in `runs/r11_clean_signoff.rst`). The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
 
-| target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | source |
-|---|---|---|---|---|---|
-| setup slack at SS, both modes | 0 | +124.5 ps | +36.1 ps | +14.8 ps | sign-off |
-| hold slack at SS and FF, both modes | 0 | +9.2 ps | +9.7 ps | +13.8 ps | sign-off |
-| issue loop at SS | 80 ps reserve (A), one cycle (B) | 124.1 ps | 18.5 ps | | `make check-issue-loop`, `make checks-eco` |
-| flat timing, func SS setup, FF hold | 0 | | | +27.4 ps, +4.9 ps | `make check-timing-flat` |
-| insertion delay at SS, flat; skew | 595 ps; 100 ps | | | 453 ps; 53.8 ps | `make check-timing-flat` |
-| static IR drop | 1% bank, 2% top | 0.55% | 0.55% | 1.06% | sign-off |
-| power at the workload (estimate) | | 31.1 mW | 31.2 mW | 156.9 mW with the banks | sign-off |
-| coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.0%, 98.6% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | sign-off |
-| ECO cells added, moved | 300 | | 164, 0 | | sign-off, `[frozen]` |
-| lookups per cycle, uniform addresses | 2.0 | | | 2.0 | bench |
-| placed cells of its own | | 20,432 | 20,596 | 35,196 | `make cell-classes` |
+Release 1.0 is **not** marked, since `signoff run --release` has not been run on any configuration.
 
-Sign-off figures: `runs/signoff.csv`; run records `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate.
+| target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
+|---|---|---|---|---|---|---|
+| setup slack at SS, both modes | 0 | +124.5 ps | +42.7 ps | +14.8 ps | +14.8 ps | sign-off |
+| hold slack at SS and FF, both modes | 0 | +9.2 ps | +9.7 ps | +13.8 ps | +13.8 ps | sign-off |
+| issue loop at SS | 80 ps reserve (A), one cycle (B) | 124.1 ps | 24.5 ps | | | `make check-issue-loop`, `make checks-eco` |
+| flat timing, func SS setup, FF hold | 0 | | | +27.4 ps, +4.9 ps | +24.5 ps, +5.0 ps | `make check-timing-flat`, `make checks-eco` |
+| insertion delay at SS, flat; skew | 595 ps; 100 ps | | | 453 ps; 53.8 ps | 453 ps; 53.2 ps | `make check-timing-flat`, `make checks-eco` |
+| static IR drop | 1% bank, 2% top | 0.55% | 0.55% | 1.06% | 1.06% | sign-off |
+| power at the workload (estimate) | | 31.1 mW | 31.2 mW | 156.9 mW with the banks | 157.0 mW with the banks | sign-off |
+| coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.0%, 98.6% | 99.0%, 98.6% | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | 30, 19 | sign-off |
+| ECO cells added, moved | 300 | | 164, 0 | | 0, 0 (DEF equal to A's) | sign-off `[frozen]`, `make check-top-eco` |
+| lookups per cycle, uniform addresses | 2.0 | | | 2.0 | 2.0 | bench |
+| placed cells of its own | | 20,432 | 20,581 | 35,196 | 35,196 | sign-off, `make cell-classes` |
+
+Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
 
 Open:
 
-- `kestrel_sf-eco`: a full sign-off run with the corrected `[frozen]` start.
-- `make signoff` from a clean checkout (it now builds and signs off both revisions) was not run end to end; the recorded runs read layouts that make built in the working tree from the committed files.
 - `signoff run --release` on the four configurations, then release 1.0.
-- `make handoff` for revision B and the integration notes were written but not checked end to end.
+- A second `make signoff` from an empty `build/` at the last commit. Revision A was built from empty at db107e8, and revision B rebuilt in that clone at 43bdeae.
+- Mutant survivor 108 of `kestrel_sf-eco` (an inverted `result_answer && flight_valid[e]` in revision B's victim-hit forwarding) has no directed test yet.
+- The time of the full `make ci` with the bank's coverage and mutants was not measured. Its flow jobs took 4 minutes 51 seconds and its function jobs about 7 minutes.
 
 ## Building
 
@@ -40,8 +42,10 @@ Open:
 |---|---|
 | `make ci` | the landing checks (the test command) |
 | `make synth`, `make place`, `make final` | synthesis, placement or the full layout of the bank and then the top |
-| `make` | both levels and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/flow/<level>/views/` |
-| `make checks` | the project's own checks |
+| `make` | both levels of both revisions and their views (GDS, LEF, Liberty, netlist, SPEF, SDC), under `build/flow/<level>/views/` and `build/eco/flow/<level>/views/` |
+| `make signoff` | `make`, the four sign-off runs and the own checks of both revisions |
+| `make handoff` | the hand-off folders with the sign-off results, under `build/handoff/` |
+| `make checks`, `make checks-eco` | the project's own checks of revision A and of revision B |
 | `make model` | the two protocol models (outside CI) |
 | `signoff run signoff/ksf_bank.toml` | the bank's sign-off, then the same with `signoff/kestrel_sf.toml` |
 
