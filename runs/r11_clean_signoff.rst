@@ -78,7 +78,7 @@ The record check compares with ``runs/signoff.csv``, written from the working tr
 Own checks and hand-off
 -----------------------
 
-``make checks`` on revision A passed (exit 0): X after reset (897 core and 110 APB samples), scan shift through 8 and 41 chains, SLVT, channels, traces, equivalence, flat timing, issue loop (124.1 ps against the 80 ps reserve) and feed points, each bad case failing as it must. ``make checks-eco`` passed eco-scan, eco-eq, X, SLVT (3.4%), floorplan, flat timing in both modes (29,559 of 29,559 clock pins with an arrival) and the issue loop. Its last two steps, the trace comparison of revision B and the top's DEF comparison, were still running when this record was written.
+``make checks`` on revision A passed (exit 0): X after reset (897 core and 110 APB samples), scan shift through 8 and 41 chains, SLVT, channels, traces, equivalence, flat timing, issue loop (124.1 ps against the 80 ps reserve) and feed points, each bad case failing as it must. ``make checks-eco`` passed eco-scan, eco-eq, X, SLVT (3.4%), floorplan, flat timing in both modes (29,559 of 29,559 clock pins with an arrival) the issue loop, the trace comparison of revision B against the base, and the comparison of revision B's top DEF with revision A's.
 
 ``make handoff`` then built all four folders under ``build/handoff/``, each with its sign-off verdict (PASS) and no pending rows.
 

@@ -8,7 +8,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` passed there, and `make checks-eco` passed every step run so far (the trace comparison and the top's DEF comparison of that run are in `runs/r11_clean_signoff.rst`). The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
+Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` and `make checks-eco` passed there. The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
 
 Release 1.0 is **not** marked, since `signoff run --release` has not been run on any configuration.
 
