@@ -85,4 +85,4 @@ Own checks and hand-off
 Not run
 -------
 
-``signoff run --release`` was not run on any configuration, and a second full ``make signoff`` from an empty ``build/`` at the last commit was not run. CI's flow jobs (``make -j 3 ci-flow ci-early``) passed in a fresh clone at commit 43bdeae in 4 minutes 51 seconds; the full ``make ci`` was not timed here.
+``signoff run --release`` ran on the two banks in the same clone at commit 22abd95 and gave ``SIGNOFF PASS ksf_bank: 29 passed`` and ``SIGNOFF PASS ksf_bank-eco: 30 passed``. It was not run on the two tops, and a second full ``make signoff`` from an empty ``build/`` at the last commit was not run. CI's flow jobs (``make -j 3 ci-flow ci-early``) passed in a fresh clone at commit 43bdeae in 4 minutes 51 seconds; the full ``make ci`` was not timed here.

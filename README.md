@@ -10,7 +10,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` and `make checks-eco` passed there. The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
 
-Release 1.0 is **not** marked, since `signoff run --release` has not been run on any configuration.
+Release 1.0 is **not** marked. `signoff run --release` gave SIGNOFF PASS for `ksf_bank` and `ksf_bank-eco` at commit 22abd95, and was not run on the two tops.
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -31,7 +31,7 @@ Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces),
 
 Open:
 
-- `signoff run --release` on the four configurations, then release 1.0.
+- `signoff run --release` on `kestrel_sf` and `kestrel_sf-eco`, then release 1.0.
 - A second `make signoff` from an empty `build/` at the last commit. Revision A was built from empty at db107e8, and revision B rebuilt in that clone at 43bdeae.
 - Mutant survivor 108 of `kestrel_sf-eco` (an inverted `result_answer && flight_valid[e]` in revision B's victim-hit forwarding) has no directed test yet.
 - The time of the full `make ci` with the bank's coverage and mutants was not measured. Its flow jobs took 4 minutes 51 seconds and its function jobs about 7 minutes.
