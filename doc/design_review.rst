@@ -119,12 +119,12 @@ The plan of bank revision B was reviewed on its own. Its testbench tasks run ins
      - Two ``LOOKUP`` operations of one set miss in the main ways, match the partial tag of a line in a victim way and miss in the victim bank. Read literally, the revised issue rule holds each reread after a victim miss by the other's unflagged entry, so neither entry is released and the slice stops. The plan named neither the holds that the reread meets nor the number of returned misses that can wait for it.
      - high
      - None in the RTL, where the reread already meets no set hold, full-table hold or victim-queue hold. The specification now states the exemption and why it is safe, and that up to four returned ``LOOKUP`` operations of one set wait for their rereads in their own in-flight entries.
-     - ``ksf_pipeline`` revision B, in which D has the partial tag of C, and variant ``REREAD_EXEMPT``. No testbench task yet. ``lookup_victim_miss`` is needed in ``test=eviction_order,seed=6``.
+     - ``ksf_pipeline`` revision B, in which D has the partial tag of C, and variant ``REREAD_EXEMPT``. ``test=eviction_order,seed=6``, task ``lookup_victim_miss`` (pairs and fours of same-set victim misses, and a miss beside a hit, each followed by a main hit and an allocating miss of the set).
    * - B2
      - The interface promised ten edges to every ``LOOKUP`` of a one-port, one-per-cycle stream that misses in the main ways. One whose address bits 19:10 match a victim-way line goes to the victim bank and, on a miss there, completes at edge 17. The requests of its set that are accepted four or more cycles after it wait for that answer.
      - medium
      - The guarantee is limited to streams in which every ``LOOKUP`` hits a main way or has address bits 19:10 unlike those of every victim-way line of its set. Any other ``LOOKUP`` is answered as in revision A.
-     - No testbench task yet. ``lookup_stream`` is needed in ``test=latency,seed=2``.
+     - ``test=latency,seed=2``, task ``lookup_stream`` (48 same-set ``LOOKUP`` operations one a cycle on one port, alone and with a victim hit or a victim miss at the 21st).
    * - B3
      - The row for revision A's same-set stream said that the replay queue fills. In fact the port's limit of 32 outstanding responses stops the stream first, and the replay queue never holds more than about 30 requests.
      - low
@@ -139,7 +139,7 @@ The plan of bank revision B was reviewed on its own. Its testbench tasks run ins
      - The ECO figures gave only the added cells, not the cells moved, and gave no timing for the flag's own D input or for the forwarding path from ``vic_rsp_*``.
      - low
      - The estimates now include about 240 cells added or moved, two gates (40 to 50 ps at SS) on the flag input, and the base layout's slack on the issue loop (124.1 ps) and on the forwarding path (265.8 ps).
-     - Not yet run: the issue-loop check and the placed-cell count on the layout of revision B
+     - ``make checks-eco`` (issue loop at SS on revision B's layout, 24.5 ps of slack in one cycle) and the ``[frozen]`` check of ``signoff/ksf_bank-eco.toml`` (159 cells and 5 flops added, none moved), both in the run of the run record "Sign-off from a clean checkout".
    * - B6
      - The plan did not name the clock of the flags. If a flag were on its entry's gated leaf and its gate missed ``cmp_hold``, the flag would stay set while its ``LOOKUP`` waits for the victim bank.
      - low

@@ -490,6 +490,96 @@
              worst[1][1], worst[2][1]);
   endtask
 
+  // the tag of line i of filled set k in lookup_walk_victim_lru, bit 20 clear and the partial
+  // tags of one set all different
+  function automatic bit [20:0] lru_case_tag(int k, int i);
+    return {1'b0, 10'($urandom()), 10'(37 * (i + 1) + 5 * k)};
+  endfunction
+
+  // the set of filled set k of port p in lookup_walk_victim_lru: 64 checked sets, then 16 that
+  // take the lookups during the walk
+  function automatic bit [7:0] lru_case_set(int k, int p);
+    return k < 64 ? 8'(4 * k + p) : 8'(16 * (k - 64) + 2 + p);
+  endfunction
+
+  // one bank of victim bank v on each port, port p to bank 2v + 1 - p. all sets are filled, then
+  // victim hits and main hits to 16 traffic sets of each bank keep the in-flight tables full and
+  // lookup results on the victim result bus while the walk reads every set. a walk read returns no
+  // victim way, so the replacement word that the walk writes keeps the victim LRU bit that its entry
+  // read, whatever lookup results pass on the bus while the entry waits. the 64 checked sets of
+  // each bank see no request between their fill and one spill after the walk, which evicts the way
+  // that this bit names.
+  task automatic lookup_walk_victim_lru(int v);
+    localparam int SETS = 80;
+    set_image_t image [2][SETS];
+    bi_record_t evicted [$];
+    bit [20:0] mask8;
+    bit [31:0] status;
+    longint since;
+    int tags [$];
+    int during [$];
+    int rounds = 0;
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.35);
+    credit_enable = 1;
+    wait_ready();
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < SETS; k++) image_clear(image[p][k]);
+    since = cycle;
+
+    // ten lines in each set, the sets filled side by side
+    for (int i = 0; i < 10; i++) begin
+      for (int k = 0; k < SETS; k++)
+        for (int p = 0; p < 2; p++) begin
+          set_image_t im = image[p][k];
+          burst_send(im, evicted, p, line_in(2'(2 * v + 1 - p), lru_case_set(k, p), lru_case_tag(k, i)), READ_SHARED,
+                     3'(i % 6), 0, tags);
+          image[p][k] = im;
+        end
+      wait_quiet();
+    end
+    foreach (image[p, k])
+      if (image[p][k].presence[8] == 0 || image[p][k].presence[9] == 0)
+        fail("lookup_walk_victim_lru: a filled set has an empty victim way");
+
+    // the walk: masks[8] changes only for tags with bit 20 set, so no line of these sets moves
+    mask8 = model.masks[8] ^ 21'h100000;
+    model.start_walk(mask8, model.masks[9]);
+    apb_write(12'h030, 32'(mask8));
+    apb_write(12'h004, 1);
+    do begin
+      longint base = cycle + 2;
+      for (int i = 0; i < 24; i++)
+        for (int p = 0; p < 2; p++) begin
+          int k = 64 + $urandom_range(15);
+          set_image_t im = image[p][k];
+          int w = i % 3 == 2 ? $urandom_range(7) : 8 + $urandom_range(1);
+          burst_send(im, evicted, p, im.line[w], LOOKUP, 3'(i % 6), base + i, during);
+          image[p][k] = im;
+        end
+      while (stimulus[0].size() > 4 || stimulus[1].size() > 4) tick();
+      apb_read(12'h008, status);
+      if (++rounds > 400) fail("lookup_walk_victim_lru: walk did not finish");
+    end while (status[1] || status[2]);
+    wait_walk_done(4000);
+    model.end_walk();
+    wait_quiet();
+    burst_check("lookup_walk_victim_lru during the walk", during);
+    $display("lookup_walk_victim_lru victim bank %0d: %0d lookups during the walk", v, during.size());
+
+    // one allocating miss a set: the pseudo-LRU main way spills into the way the victim LRU names
+    for (int k = 0; k < SETS; k++)
+      for (int p = 0; p < 2; p++) begin
+        set_image_t im = image[p][k];
+        burst_send(im, evicted, p, line_in(2'(2 * v + 1 - p), lru_case_set(k, p), lru_case_tag(k, 10)), READ_SHARED,
+                   3'd1, 0, tags);
+        image[p][k] = im;
+      end
+    wait_quiet();
+    burst_check("lookup_walk_victim_lru spills", tags);
+    expect_words("lookup_walk_victim_lru", since, evicted);
+  endtask
+
   // cases of the same-set lookup rule, each inside an existing run
   task automatic lookup_cases();
     case (test_name)
@@ -505,7 +595,10 @@
         for (int b = 0; b < 4; b++) lookup_victim_order(2'(b), 8'(140 + b));
         for (int b = 0; b < 4; b++) lookup_victim_miss(2'(b), 8'(180 + 13 * b));
       end
-      "walk": lookup_walk();
+      "walk": begin
+        lookup_walk();
+        lookup_walk_victim_lru(0);
+      end
       "spill_hold": begin
         lookup_spill(2'd3, 8'd90);
         lookup_spill(2'd0, 8'd7);
