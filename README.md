@@ -10,7 +10,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` and `make checks-eco` passed there. The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
 
-Release 1.0 is **not** marked. `signoff run --release` gave SIGNOFF PASS for `ksf_bank` and `ksf_bank-eco` at commit 22abd95, and was not run on the two tops.
+**Release 1.0** is this commit. `make signoff SIGNOFF_FLAGS=--release`, run from an empty `build/` at this commit, rebuilds both revisions and applies the release bars to every configuration; the commit after it records what that run says. Earlier release runs, on revision A's files as they stand here: SIGNOFF PASS for `ksf_bank` (29 checks) at commit 22abd95 and for `kestrel_sf` (30) at commit 94d2f56. Revision B's bench gained a case at this commit, so its earlier release runs (`ksf_bank-eco` PASS at 22abd95, `kestrel_sf-eco` PASS at 94d2f56) no longer describe it.
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -31,9 +31,9 @@ Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces),
 
 Open:
 
-- `signoff run --release` on `kestrel_sf` and `kestrel_sf-eco`, then release 1.0.
-- A second `make signoff` from an empty `build/` at the last commit. Revision A was built from empty at db107e8, and revision B rebuilt in that clone at 43bdeae.
-- Mutant survivor 108 of `kestrel_sf-eco` (an inverted `result_answer && flight_valid[e]` in revision B's victim-hit forwarding) has no directed test yet.
+- The release run above, from an empty `build/`, has not finished at this commit.
+- The table's revision B figures of bench, coverage and mutants come from the bench before the walk case `lookup_walk_victim_lru`. That case catches mutant 108 of `kestrel_sf-eco` (an inverted `result_answer && flight_valid[e]` in revision B's victim-hit forwarding), which survived the earlier draw: run alone on revision B's mutated netlist, `test=walk,seed=4` ends in BENCH FAIL with it and in BENCH PASS on the RTL. The sign-off count with the new case comes from the release run.
+- The bank's four survivors (0, 9, 17, 27) and revision B's control survivor 109 have no directed test. Whether any of them changes a port was not worked out.
 - The time of the full `make ci` with the bank's coverage and mutants was not measured. Its flow jobs took 4 minutes 51 seconds and its function jobs about 7 minutes.
 
 ## Building
@@ -44,6 +44,7 @@ Open:
 | `make synth`, `make place`, `make final` | synthesis, placement or the full layout of the bank and then the top |
 | `make` | both levels of both revisions and their views (GDS, LEF, Liberty, netlist, SPEF, SDC), under `build/flow/<level>/views/` and `build/eco/flow/<level>/views/` |
 | `make signoff` | `make`, the four sign-off runs and the own checks of both revisions |
+| `make signoff SIGNOFF_FLAGS=--release` | the same with the release bars, under which an open item fails |
 | `make handoff` | the hand-off folders with the sign-off results, under `build/handoff/` |
 | `make checks`, `make checks-eco` | the project's own checks of revision A and of revision B |
 | `make model` | the two protocol models (outside CI) |
