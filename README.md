@@ -8,9 +8,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-Both revisions are **signed off at both levels** from a clean checkout. `make signoff` in a fresh clone with an empty `build/` rebuilt both levels to GDS and gave SIGNOFF PASS for `ksf_bank` (29 checks) and `kestrel_sf` (30, with the levels check on the bank's passing run) at commit db107e8. Revision B (the ECO, `eco/`) was rebuilt in the same clone at commit 43bdeae, after the fixes that run found, and gave SIGNOFF PASS for `ksf_bank-eco` (30 checks, 164 cells added, none moved) and `kestrel_sf-eco` (31 checks, its netlist equal to revision A's). `make checks` and `make checks-eco` passed there. The table's figures come from those runs (`runs/r11_clean_signoff.rst`), and `runs/signoff.csv` holds the record that the record check compares with. `signoff/pending` is empty.
-
-**Release 1.0** is this commit. `make signoff SIGNOFF_FLAGS=--release`, run from an empty `build/` at this commit, rebuilds both revisions and applies the release bars to every configuration; the commit after it records what that run says. Earlier release runs, on revision A's files as they stand here: SIGNOFF PASS for `ksf_bank` (29 checks) at commit 22abd95 and for `kestrel_sf` (30) at commit 94d2f56. Revision B's bench gained a case at this commit, so its earlier release runs (`ksf_bank-eco` PASS at 22abd95, `kestrel_sf-eco` PASS at 94d2f56) no longer describe it.
+**Release 1.0** is commit c84d096. Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (186 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. The table's figures come from that run (`runs/r12_release.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four. `signoff/pending` is empty.
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -22,18 +20,18 @@ Both revisions are **signed off at both levels** from a clean checkout. `make si
 | static IR drop | 1% bank, 2% top | 0.55% | 0.55% | 1.06% | 1.06% | sign-off |
 | power at the workload (estimate) | | 31.1 mW | 31.2 mW | 156.9 mW with the banks | 157.0 mW with the banks | sign-off |
 | coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.0%, 98.6% | 99.0%, 98.6% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | 30, 19 | sign-off |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | 30, 20 | sign-off |
 | ECO cells added, moved | 300 | | 164, 0 | | 0, 0 (DEF equal to A's) | sign-off `[frozen]`, `make check-top-eco` |
 | lookups per cycle, uniform addresses | 2.0 | | | 2.0 | 2.0 | bench |
 | placed cells of its own | | 20,432 | 20,581 | 35,196 | 35,196 | sign-off, `make cell-classes` |
 
-Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
+Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout), `runs/r12_release.rst` (release 1.0). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
 
 Open:
 
-- The release run above, from an empty `build/`, has not finished at this commit.
-- The table's revision B figures of bench, coverage and mutants come from the bench before the walk case `lookup_walk_victim_lru`. That case catches mutant 108 of `kestrel_sf-eco` (an inverted `result_answer && flight_valid[e]` in revision B's victim-hit forwarding), which survived the earlier draw: run alone on revision B's mutated netlist, `test=walk,seed=4` ends in BENCH FAIL with it and in BENCH PASS on the RTL. The sign-off count with the new case comes from the release run.
-- The bank's four survivors (0, 9, 17, 27) and revision B's control survivor 109 have no directed test. Whether any of them changes a port was not worked out.
+- Mutants 17 and 27 of the bank's draw (the victim request queue's room flag held at 1) survive in both revisions and are not equivalent: with the victim bank not taking requests and more than eight requests posted, the queue would overflow. No directed case exists for them. Revision A's bench stays frozen, so such a case would go into revision B's bench.
+- Survivors 0, 9 and 109 of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
+- Revision B's twelve bench runs took 34.7 s together in the release run, under load, against the 40 s that the bench may take.
 - The time of the full `make ci` with the bank's coverage and mutants was not measured. Its flow jobs took 4 minutes 51 seconds and its function jobs about 7 minutes.
 
 ## Building
