@@ -32,13 +32,12 @@ Open:
 - Mutants 17 and 27 of the bank's draw (the victim request queue's room flag held at 1) survive in both revisions and are not equivalent: with the victim bank not taking requests and more than eight requests posted, the queue would overflow. No directed case exists for them. Revision A's bench stays frozen, so such a case would go into revision B's bench.
 - Survivors 0, 9 and 109 of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
 - Revision B's twelve bench runs took 34.7 s together in the release run, under load, against the 40 s that the bench may take.
-- The time of the full `make ci` with the bank's coverage and mutants was not measured. Its flow jobs took 4 minutes 51 seconds and its function jobs about 7 minutes.
 
 ## Building
 
 | command | result |
 |---|---|
-| `make ci` | the landing checks (the test command) |
+| `make ci` | the landing checks (the test command): 7 minutes 7 seconds for `.ci/run` in a fresh clone with an empty `HOME` at commit 9920ff8 |
 | `make synth`, `make place`, `make final` | synthesis, placement or the full layout of the bank and then the top |
 | `make` | both levels of both revisions and their views (GDS, LEF, Liberty, netlist, SPEF, SDC), under `build/flow/<level>/views/` and `build/eco/flow/<level>/views/` |
 | `make signoff` | `make`, the four sign-off runs and the own checks of both revisions |
