@@ -411,7 +411,7 @@ The decision and the issue register form a one-cycle loop, and the issue registe
 
 **Walk.** The walk command reads set ``s``. Each valid main entry whose bank changes (``bank_id XOR parity(tag AND move_mask)``) is removed at write-back and placed in the move-out buffer of 10 entries. If either victim way is valid, the command then sends a walk read to the victim bank, which removes the moving victim entries and returns them to the route stage itself. The command keeps its in-flight entry until the victim result has returned and the replacement word has been written, and then pulses ``walk_read_done``. A move into set ``s`` is an allocating insert of a whole entry. The walk is exempt from the unresolved-spill hold for moves only.
 
-**Buffers.** A victim-hit response, answered one edge after the victim result, can meet a main decision in the same cycle, so the response leaves through a 6-entry buffer, which the five in-flight entries bound. Victim requests wait in a queue of 8, and new operations issue only while it holds 3 or fewer. A walk command issues only while the move-out buffer holds 2 or fewer, since up to 8 movers enter it at once. Victim results return in request order for each bank. ``walk_read_done`` pulses at the edge where the walk's last replacement-word write enters the issue register.
+**Buffers.** A victim-hit response, answered one edge after the victim result, can meet a main decision in the same cycle, so the response leaves through a 6-entry buffer, which the five in-flight entries bound. Victim requests wait in a queue of 8, and new operations issue only while it holds 3 or fewer, so that each of the five in-flight entries can still post one request. The queue holds two kinds of request. A victim lookup or walk read keeps its in-flight entry until its result returns, so at most five are queued, and a spill holds one of the 8 spill tags until it is resolved. The victim bank stops taking a bank's requests for more than a few cycles only when a spill at its head finds more than 30 words held in the back-invalidation queue. Each held word is an unresolved spill that evicted, at most 8 for each bank, so a bank whose spill is stopped has at least 7 of its own words held, and no other spill of it can be queued. Otherwise the victim bank takes a request of each of its banks at least every fifth cycle. The queue would therefore stay within 8 entries under any traffic from the ports even without the issue limit, but that bound rests on the victim bank's service rate and not on a rule of the bank, so the limit stays. With the queue holding 3 requests behind a stopped spill, a main hit still issues and is answered at the bank-hit latency. A walk command issues only while the move-out buffer holds 2 or fewer, since up to 8 movers enter it at once. Victim results return in request order for each bank. ``walk_read_done`` pulses at the edge where the walk's last replacement-word write enters the issue register.
 
 **Errors.** A request whose set reads with a parity error is answered with ``ARRAY_ERROR`` and changes nothing.
 
@@ -587,7 +587,7 @@ Floorplan
 
 The top is a rectangle of 425.57 x 155.52 um: a west margin of 2.16 um, four bank pitches (the bank width and an 8 um channel, rounded to 0.432 um so that every bank's clock pin lands on an M5 track) and an east column of 48.4 um. It is 1.35 um of north margin, the bank's 130.68 um and a south strip of 23.49 um high. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
 
-A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width was set at RTL freeze from the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height, to 1,581 sites (85.37 um). It is a constant of the flow now, and the floorplan stage reports the starting utilization of the netlist against it (54.0%). Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. Placement is timing-driven, with no region for any unit. It puts the issue registers (SRAM address and enable, slot and in-flight registers) in the spine at about (44, 45) um, between the two lower tag SRAMs and the replacement SRAM, and the input and replay queues between them and the south pins. The ECO of revision B added its 159 cells and five flops beside them, on two existing clock leaves, in chains of 711 to 713 flops. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
+A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width was set at RTL freeze from the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height, to 1,581 sites (85.37 um). It is a constant of the flow now, and the floorplan stage reports the starting utilization of the netlist against it (54.0%). Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. Placement is timing-driven, with no region for any unit. It puts the issue registers (SRAM address and enable, slot and in-flight registers) in the spine at about (44, 45) um, between the two lower tag SRAMs and the replacement SRAM, and the input and replay queues between them and the south pins. The ECO of revision B added its 159 cells and five flops beside them, on two existing clock leaves, in chains of 711 to 714 flops. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
 
 Clock tree
 ----------

@@ -1,6 +1,6 @@
 --- tb/kestrel_sf_tb.sv
 +++ tb/kestrel_sf_tb.sv
-@@ -2682,6 +2682,8 @@
+@@ -2806,6 +2806,8 @@
      wait_quiet();
    endtask
  
@@ -9,7 +9,7 @@
    initial begin : watchdog
      longint limit_ns;
      limit_ns = 300_000;
-@@ -2717,6 +2719,7 @@
+@@ -2841,6 +2843,7 @@
        "spill_hold": test_spill_hold();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

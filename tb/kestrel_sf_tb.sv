@@ -508,6 +508,19 @@ module kestrel_sf_tb;
     tick(4);
   endtask
 
+  // every request answered and at least the given number of words seen since an edge. unlike
+  // wait_quiet it keeps no quiet edges, so a case that counts words must end with wait_quiet
+  task automatic wait_settled(longint since, int words, int limit = 2000);
+    longint start = cycle;
+    generator = GEN_NONE;
+    do begin
+      tick();
+      if (cycle - start > limit)
+        fail($sformatf("no progress: %0d requests open, %0d of %0d words", model.open_requests(),
+                       bi_count_since(since), words));
+    end while (!bench_idle() || bi_count_since(since) < words);
+  endtask
+
   task automatic wait_response(int tag, int limit = 2000);
     longint start = cycle;
     while (!response_edge.exists(tag)) begin
@@ -575,7 +588,8 @@ module kestrel_sf_tb;
 
   // allocate count lines in one bank and set, one request at a time per line
   task automatic fill_set(bit [1:0] bank, bit [7:0] set, int count, ref bit [30:0] lines [$],
-                          input bit [20:0] fixed_mask = 0, input bit [20:0] fixed_value = 0);
+                          input bit [20:0] fixed_mask = 0, input bit [20:0] fixed_value = 0,
+                          input bit quiet = 1);
     for (int i = 0; i < count; i++) begin
       bit [30:0] a;
       int t;
@@ -585,15 +599,17 @@ module kestrel_sf_tb;
       if (i % 3 == 1) void'(send(i % 2, a, READ_SHARED, 3'(i + 3)));
       wait_response(t);
     end
-    wait_quiet();
+    if (quiet) wait_quiet();
+    else wait_settled(cycle, 0);
   endtask
 
   // lines of the list that answer a lookup from a victim way
-  task automatic find_victims(bit [30:0] lines [$], ref bit [30:0] victims [$]);
+  task automatic find_victims(bit [30:0] lines [$], ref bit [30:0] victims [$], input bit quiet = 1);
     int tags [$];
     victims.delete();
     foreach (lines[i]) tags.push_back(send(i % 2, lines[i], LOOKUP, 3'(i)));
-    wait_quiet();
+    if (quiet) wait_quiet();
+    else wait_settled(cycle, 0);
     foreach (tags[i]) if (response_word[tags[i]][23]) victims.push_back(lines[i]);
   endtask
 
@@ -653,7 +669,7 @@ module kestrel_sf_tb;
     if (response_word[t][23] != expect_victim)
       fail($sformatf("latency probe %08x: victim %0d", addr, response_word[t][23]));
     if (latency > worst) worst = latency;
-    wait_quiet();
+    wait_settled(cycle, 0);
   endtask
 
   // tests
@@ -694,18 +710,20 @@ module kestrel_sf_tb;
       bit [30:0] victims [$];
       bit [30:0] extra [$];
       bit [7:0] set = first_set + 8'(b * 37);
-      fill_set(2'(b), set, 8, lines);
+      // nine lines of an empty set spill into a free victim way, so no word can follow
+      fill_set(2'(b), set, 8, lines, 0, 0, 0);
       measure(b % 2, lines[3], LOOKUP, 0, bank_hit_worst);
       measure(1 - b % 2, lines[5], READ_SHARED, 0, bank_hit_worst);
-      fill_set(2'(b), set, 1, extra);
+      fill_set(2'(b), set, 1, extra, 0, 0, 0);
       lines.push_back(extra[0]);
-      find_victims(lines, victims);
+      find_victims(lines, victims, 0);
       if (victims.size() != 1) fail($sformatf("bank %0d set %0d: %0d victim lines after one spill", b, set,
                                              victims.size()));
       measure(b % 2, victims[0], LOOKUP, 1, victim_hit_worst);
       measure(1 - b % 2, victims[0], READ_SHARED, 1, victim_hit_worst);
       measure(b % 2, extra[0], LOOKUP, 0, bank_hit_worst);
     end
+    wait_quiet();
   endtask
 
   task automatic test_latency();
@@ -828,15 +846,15 @@ module kestrel_sf_tb;
     start_up();
 
     // set 40: bank 0 full of lines that move to bank 1, bank 1 full of lines that stay
-    fill_set(2'd0, 8'd40, 10, moved_full, 21'h100000, 21'h100000);
-    fill_set(2'd1, 8'd40, 10, staying_full, 21'h100000, 21'h000000);
+    fill_set(2'd0, 8'd40, 10, moved_full, 21'h100000, 21'h100000, 0);
+    fill_set(2'd1, 8'd40, 10, staying_full, 21'h100000, 21'h000000, 0);
 
     // set 41: bank 1 holds movers in its victim ways while bank 0 sends more
-    fill_set(2'd1, 8'd41, 8, victim_movers, 21'h100000, 21'h100000);
-    fill_set(2'd1, 8'd41, 2, victim_movers, 21'h100000, 21'h000000);
-    find_victims(victim_movers, victims);
+    fill_set(2'd1, 8'd41, 8, victim_movers, 21'h100000, 21'h100000, 0);
+    fill_set(2'd1, 8'd41, 2, victim_movers, 21'h100000, 21'h000000, 0);
+    find_victims(victim_movers, victims, 0);
     foreach (victims[i]) if (!victims[i][30]) fail("set 41 victim way does not hold a moving line");
-    fill_set(2'd0, 8'd41, 10, arriving, 21'h100000, 21'h100000);
+    fill_set(2'd0, 8'd41, 10, arriving, 21'h100000, 21'h100000, 0);
 
     // background lines over many sets
     for (int i = 0; i < 500; i++) begin
@@ -964,6 +982,7 @@ module kestrel_sf_tb;
     wait_quiet();
     sweep_tracked();
     credit_reset();
+    victim_queue_room();
   endtask
 
   // spill over a full set, then requests to the victim lines at an offset after the spill
@@ -975,8 +994,10 @@ module kestrel_sf_tb;
     longint since;
     int p_tag;
     int q_tags [2];
-    fill_set(bank, set, 10, lines);
-    find_victims(lines, victims);
+    // ten lines of an empty set fill both victim ways without an eviction, and the run before
+    // ended with wait_quiet, so no word can arrive after since
+    fill_set(bank, set, 10, lines, 0, 0, 0);
+    find_victims(lines, victims, 0);
     if (victims.size() != 2) fail($sformatf("bank %0d set %0d: %0d victim lines in a full set", bank, set,
                                            victims.size()));
     tick(4);
@@ -1026,8 +1047,8 @@ module kestrel_sf_tb;
       longint base;
       lines.delete();
       lines1.delete();
-      fill_set(first, set, count, lines);
-      fill_set(first + 1, set, count, lines1);
+      fill_set(first, set, count, lines, 0, 0, 0);
+      fill_set(first + 1, set, count, lines1, 0, 0, 0);
       tick(4);
       since = cycle;
       base = cycle + 3;
@@ -1385,8 +1406,9 @@ module kestrel_sf_tb;
       void'(send(i % 2, lines[i], READ_SHARED, 3'(i)));
     end
     wait_quiet();
-    // the eviction's word leaves some edges after the last response, so wait for it before counting
-    tick(60);
+    // the eviction's word can leave some edges after the last response, so wait up to 60 edges for
+    // it. wait_quiet has already kept 64 quiet edges after any word that came earlier
+    for (int i = 0; i < 60 && count_bi(since, lines) == 0; i++) tick();
     evictions = count_bi(since, lines);
     if (evictions != 1)
       handshake_reset_miss(name, $sformatf("%0d evictions from eleven lines of one set", evictions));
@@ -1446,11 +1468,7 @@ module kestrel_sf_tb;
     old_masks = handshake_reset_active;
 
     // a clean core for the APB reset alone, which takes the masks at once unless a request came first
-    if (!core) begin
-      core_reset(CORE_RESET_CYCLES, 0.5);
-      wait_ready();
-      if (refuse) wait_response(send(0, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1));
-    end
+    if (!core) core_reset(CORE_RESET_CYCLES, 0.5);
 
     // a set mask that differs is refused, new bank masks alone start a walk
     if (refuse) begin
@@ -1462,13 +1480,25 @@ module kestrel_sf_tb;
       handshake_reset_stage(9, 21'($urandom()) | 21'h000400);
     end
     wanted = handshake_reset_staged;
+    if (!core) begin
+      wait_ready();
+      if (refuse) wait_response(send(0, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1));
+    end
     handshake_reset_commit_fire(core, apb, offset);
+
+    // the staged masks are not touched by a core reset, so read them while the status crosses
+    if (!apb) begin
+      foreach (handshake_reset_staged[i]) if (i == 0 || i >= 8)
+        handshake_reset_expect(name, 12'h010 + 12'(4 * i), 32'(handshake_reset_staged[i]));
+    end
 
     // registers, read no earlier than 16 apb_clk cycles after the change they show
     if (core) handshake_reset_after_core_rise(16);
     if (core && !apb) handshake_reset_wait_commit(name);
-    wait_apb_ready();
-    apb_wait(2);
+    if (apb) begin
+      wait_apb_ready();
+      apb_wait(2);
+    end
     if (!core) while (apb_cycle < apb_fall_edge + 20) apb_wait(1);
     apb_read(12'h008, status);
     read_masks = old_masks;
@@ -1507,8 +1537,10 @@ module kestrel_sf_tb;
       if (!taken) handshake_reset_miss(name, "the walk commit did not take effect");
       if (refused) handshake_reset_miss(name, "commit_refused set");
     end
-    foreach (handshake_reset_staged[i]) if (i == 0 || i >= 8)
-      handshake_reset_expect(name, 12'h010 + 12'(4 * i), 32'(handshake_reset_staged[i]));
+    if (apb) begin
+      foreach (handshake_reset_staged[i]) if (i == 0 || i >= 8)
+        handshake_reset_expect(name, 12'h010 + 12'(4 * i), 32'(handshake_reset_staged[i]));
+    end
     if (refused) apb_write(12'h008, 32'h8);
 
     // the hash at the ports
@@ -1567,6 +1599,8 @@ module kestrel_sf_tb;
       handshake_reset_expect(name, 12'h00C, 0);
       handshake_reset_expect(name, 12'h060, 32'(handshake_reset_active[8]));
       wait_ready();
+      bad = send(1, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1, 0, 1);
+      handshake_reset_errors++;
       apb_wait(4);
       handshake_reset_expect(name, 12'h008, 32'h1 | (32'd256 << 8), 32'h0001_ff0f);
     end else begin
@@ -1584,8 +1618,10 @@ module kestrel_sf_tb;
     end
 
     // still running: a parity error shows within 16 apb_clk cycles
-    bad = send(1, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1, 0, 1);
-    handshake_reset_errors++;
+    if (!core) begin
+      bad = send(1, line_in(2'd0, 8'd1, fresh_tag()), LOOKUP, 3'd1, 0, 1);
+      handshake_reset_errors++;
+    end
     wait_response(bad);
     apb_wait(16);
     handshake_reset_expect(name, 12'h00C, 32'(handshake_reset_errors));
@@ -1975,13 +2011,13 @@ module kestrel_sf_tb;
     int tags [$];
     for (int b = 0; b < 4; b++) begin
       lines.delete();
-      fill_set(2'(b), 8'd50, 8, lines);
+      fill_set(2'(b), 8'd50, 8, lines, 0, 0, 0);
       for (int i = 0; i < 8; i++) void'(send(0, lines[i], LOOKUP, 3'd0));
-      wait_quiet();
+      wait_settled(cycle, 0);
       core_reset(CORE_RESET_CYCLES, 0.4);
       wait_ready();
       void'(send(1, line_in(2'(b ^ 1), 8'd7, fresh_tag()), READ_SHARED, 3'd1));
-      wait_quiet();
+      wait_settled(cycle, 0);
       foreach (masks[i]) masks[i] = 0;
       masks[8] = b % 2 ? 21'h000001 : 21'h000000;
       masks[9] = b % 2 ? 21'h000000 : 21'h000002;
@@ -2217,7 +2253,7 @@ module kestrel_sf_tb;
     lines.delete();
     for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd0, 8'd200, 1));
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
     since = cycle;
 
     model.start_walk(21'h100000, 0);
@@ -2386,7 +2422,7 @@ module kestrel_sf_tb;
     b = lines[4];
     image_clear(image);
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
     if (image.line[9] != b) fail("walk_behind_replay: B is not in victim way 1");
     mask8 = model.masks[8] ^ 21'h100000;
     model.start_walk(mask8, model.masks[9]);
@@ -2606,6 +2642,94 @@ module kestrel_sf_tb;
         end
       end
     wait_quiet();
+  endtask
+
+  // with credits withheld every bank fills its eight spill tags with evictions, so that the queue
+  // holds 32 words and victim bank 0 stops at bank 0's last spill. three victim lookups of bank 0
+  // then wait in its victim-request queue, and a main hit must still issue and answer at once
+  task automatic victim_queue_room();
+    set_image_t image [4][13];
+    set_image_t one;
+    bi_record_t expected [$];
+    bi_record_t evicted [$];
+    bit [20:0] tag_of [bit [30:0]];
+    bit [30:0] main_line;
+    bit [20:0] tag;
+    bit [30:0] a;
+    longint since;
+    longint base;
+    int waiting [4];
+    int hit;
+    rsp_ready_pct = '{100, 100};
+    core_reset(CORE_RESET_CYCLES, 0.3);
+    credit_enable = 0;
+    wait_ready();
+    ptag_used.delete();
+
+    // sets 20 to 27 of every bank and 28 to 31 of banks 0 and 1 full, with both victim ways valid
+    for (int b = 0; b < 4; b++)
+      for (int s = 0; s < (b < 2 ? 12 : 8); s++) begin
+        image_clear(one);
+        for (int i = 0; i < 10; i++) begin
+          do tag = fresh_tag(21'h100000, 21'h0);
+          while (ptag_used.exists(tag[9:0]));
+          ptag_used[tag[9:0]] = 1;
+          a = line_in(2'(b), 8'(20 + s), tag);
+          tag_of[a] = tag;
+          image_step(one, expected, a, READ_SHARED, 3'd0);
+          void'(send(b % 2, a, READ_SHARED, 3'd0));
+        end
+        image[b][s] = one;
+      end
+    main_line = case_line(2'd0, 8'd32);
+    void'(send(0, main_line, READ_SHARED, 3'd0));
+    wait_quiet();
+    if (expected.size() != 0) fail("victim_queue_room: filling the sets evicted a line");
+    since = cycle;
+
+    // three evicting spills, then five allocations that miss in the victim bank after a partial-tag
+    // match, issued while five tags are free. bank 0 comes last, and bank 1's RELEASEs of victim
+    // lines from chiplet 7, which rewrite rows and change nothing, slow victim bank 0 so that the
+    // queue fills before bank 0's last spill reaches it
+    for (int k = 1; k <= 4; k++) begin
+      int b = k % 4;
+      for (int s = 0; s < 3; s++) begin
+        one = image[b][s];
+        a = case_line(2'(b), 8'(20 + s));
+        image_step(one, evicted, a, READ_SHARED, 3'd0);
+        image[b][s] = one;
+        void'(send(b % 2, a, READ_SHARED, 3'd0));
+      end
+      tick(30);
+      if (b == 0)
+        for (int r = 0; r < 2; r++)
+          for (int s = 8; s < 12; s++)
+            for (int v = 8; v < 10; v++) void'(send(1, image[1][s].line[v], RELEASE, 3'd7));
+      for (int s = 3; s < 8; s++) begin
+        one = image[b][s];
+        a = line_in(2'(b), 8'(20 + s), tag_of[one.line[8]] ^ 21'h1000);
+        image_step(one, evicted, a, READ_SHARED, 3'd0);
+        image[b][s] = one;
+        void'(send(b % 2, a, READ_SHARED, 3'd0));
+      end
+      tick(80);
+    end
+    if (evicted.size() != 32) fail($sformatf("victim_queue_room: %0d evictions predicted", evicted.size()));
+
+    // three lookups queue behind the stopped spill and a fourth behind it in the victim bank
+    base = cycle + 3;
+    for (int s = 0; s < 4; s++) waiting[s] = send(0, image[0][8 + s].line[8], LOOKUP, 3'd1, base);
+    hit = send(0, main_line, LOOKUP, 3'd2, base + 20);
+    while (cycle < base + 80) tick();
+    foreach (waiting[s])
+      if (response_edge.exists(waiting[s]))
+        fail($sformatf("victim_queue_room: victim lookup %0d answered while victim bank 0 waits for the link", s));
+    if (!response_edge.exists(hit) || response_edge[hit] - accept_edge[hit] > 10)
+      fail("victim_queue_room: main hit not answered within ten edges beside three queued victim requests");
+    if (bi_count_since(since) != 0) fail("victim_queue_room: back-invalidation without credits");
+    credit_enable = 1;
+    wait_quiet();
+    expect_words("victim_queue_room", since, evicted);
   endtask
 
   // credits held by the slice are void after a core reset, and down-link pulses count for nothing

@@ -73,7 +73,7 @@
     image_clear(image);
     for (int i = 0; i < 8; i++) lines.push_back(case_line(bank, set));
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
     since = cycle;
 
     // main hits, two pairs of them to one line from both ports at one edge
@@ -139,7 +139,7 @@
     for (int i = 0; i < 10; i++) lines.push_back(case_line(2'd0, 8'd0, i % 3 == 0));
     image_clear(image);
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
     for (int w = 0; w < 8; w++) mains.push_back(image.line[w]);
     mask8 = model.masks[8] ^ 21'h100000;
     model.start_walk(mask8, model.masks[9]);
@@ -260,7 +260,7 @@
       others.push_back(case_line(bank, set + 8'(10 + i)));
       void'(send(i % 2, others[i], READ_SHARED, 3'd0));
     end
-    wait_quiet();
+    wait_settled(cycle, 0);
     since = cycle;
 
     for (int k = 0; k < 4; k++)
@@ -272,11 +272,12 @@
         burst_send(image, evicted, k % 2, a, READ_SHARED, 3'(1 + k), base + k / 2, tags);
         burst_send(image, evicted, (k + 1) % 2, a, kind ? READ_SHARED : LOOKUP, 3'(5 + kind), base + (k + 1) / 2,
                    tags);
-        wait_quiet();
+        wait_settled(since, evicted.size());
         burst_check($sformatf("lookup_behind_update entry %0d", k), tags);
         if (response_edge[tags[1]] <= response_edge[tags[0]])
           fail($sformatf("lookup_behind_update entry %0d: the second request was answered first", k));
       end
+    wait_quiet();
     expect_words("lookup_behind_update", since, evicted);
   endtask
 
@@ -304,7 +305,7 @@
       void'(send(i % 2, others[i], READ_EXCL, 3'd0));
       last_src[i] = 3'd0;
     end
-    wait_quiet();
+    wait_settled(cycle, 0);
     since = cycle;
 
     for (int first = 0; first < 6; first++)
@@ -323,10 +324,12 @@
             update++;
           end
         end
-        wait_quiet();
+        wait_settled(since, evicted.size());
+        // the spill's word must have left, so that the next burst meets no unresolved spill
         burst_send(image, evicted, 0, case_line(bank, set), READ_SHARED, 3'd0, cycle + 2, tags);
-        wait_quiet();
+        wait_settled(since, evicted.size());
       end
+    wait_quiet();
     burst_check("lookup_victim_order", tags);
     expect_words("lookup_victim_order", since, evicted);
   endtask
@@ -355,7 +358,8 @@
   // and edges, then a main hit and an allocating miss of the set right behind them
   task automatic victim_miss_burst(string name, inout set_image_t image, inout bi_record_t evicted [$],
                                    input bit [1:0] bank, input bit [7:0] set, input int kind [$],
-                                   input int port [$], input int offset [$], inout int slowest, inout int span);
+                                   input int port [$], input int offset [$], input longint since, inout int slowest,
+                                   inout int span);
     int tags [$];
     int later [$];
     int all [$];
@@ -372,7 +376,7 @@
     all = tags;
     foreach (later[i]) all.push_back(later[i]);
     burst_wait(name, all, 120);
-    wait_quiet();
+    wait_settled(since, evicted.size());
     burst_check(name, all);
 
     // a main answer comes 8 edges after its request, one from the victim bank 12 or more
@@ -411,27 +415,28 @@
     image_clear(image);
     for (int i = 0; i < 10; i++) lines.push_back(case_line(bank, set));
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
     since = cycle;
 
     // two misses, at one edge on both ports, then up to three edges apart on one port
     for (int gap = 0; gap <= 3; gap++)
       victim_miss_burst($sformatf("lookup_victim_miss pair %0d apart", gap), image, evicted, bank, set, '{0, 0},
-                        '{0, gap == 0}, '{0, gap}, slowest, span);
+                        '{0, gap == 0}, '{0, gap}, since, slowest, span);
 
     // four misses, one an edge on one port and two an edge on both
     victim_miss_burst("lookup_victim_miss four on one port", image, evicted, bank, set, '{0, 0, 0, 0},
-                      '{0, 0, 0, 0}, '{0, 1, 2, 3}, slowest, span);
+                      '{0, 0, 0, 0}, '{0, 1, 2, 3}, since, slowest, span);
     victim_miss_burst("lookup_victim_miss four on both ports", image, evicted, bank, set, '{0, 0, 0, 0},
-                      '{0, 1, 0, 1}, '{0, 0, 1, 1}, slowest, span);
+                      '{0, 1, 0, 1}, '{0, 0, 1, 1}, since, slowest, span);
 
     // one miss and one hit in the victim bank, either first
     for (int gap = 1; gap <= 3; gap++) begin
       victim_miss_burst($sformatf("lookup_victim_miss miss then hit %0d apart", gap), image, evicted, bank, set,
-                        '{0, 1}, '{gap % 2, 0}, '{0, gap}, slowest, span);
+                        '{0, 1}, '{gap % 2, 0}, '{0, gap}, since, slowest, span);
       victim_miss_burst($sformatf("lookup_victim_miss hit then miss %0d apart", gap), image, evicted, bank, set,
-                        '{1, 0}, '{0, gap % 2}, '{0, gap}, slowest, span);
+                        '{1, 0}, '{0, gap % 2}, '{0, gap}, since, slowest, span);
     end
+    wait_quiet();
     expect_words("lookup_victim_miss", since, evicted);
     $display("lookup_victim_miss bank %0d set %0d: slowest lookup %0d edges, longest burst %0d edges", bank, set,
              slowest, span);
@@ -454,7 +459,7 @@
     image_clear(image);
     for (int i = 0; i < 10; i++) lines.push_back(case_line(bank, set));
     image_fill(image, expected, lines);
-    wait_quiet();
+    wait_settled(cycle, 0);
 
     // round 0 plain, round 1 with a victim hit at request 20, round 2 with a victim miss there
     for (int round = 0; round < 3; round++) begin
@@ -471,7 +476,7 @@
         else a = image.line[(5 * i) % 8];
         burst_send(image, evicted, port, a, LOOKUP, 3'(i), base + i, tags);
       end
-      wait_quiet();
+      wait_settled(base, evicted.size());
       burst_check(name, tags);
 
       // the guarantee covers the stream up to the lookup bound for the victim bank
@@ -484,6 +489,7 @@
         if (latency > worst[round][i >= victim_at]) worst[round][i >= victim_at] = latency;
       end
     end
+    wait_quiet();
     $display("lookup_stream bank %0d set %0d: slowest %0d edges, then %0d and %0d ahead of a victim hit and miss",
              bank, set, worst[0][0], worst[1][0], worst[2][0]);
     $display("lookup_stream bank %0d set %0d: slowest %0d and %0d from the victim hit and miss on", bank, set,
@@ -536,7 +542,7 @@
                      3'(i % 6), 0, tags);
           image[p][k] = im;
         end
-      wait_quiet();
+      wait_settled(since, evicted.size());
     end
     foreach (image[p, k])
       if (image[p][k].presence[8] == 0 || image[p][k].presence[9] == 0)
