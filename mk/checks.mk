@@ -171,3 +171,27 @@ cell-classes:
 	$(foreach level,$(LEVELS),$(call cell_classes,$(BUILD)/$(level)/final.def,$(BUILD)/$(level)/synth.v) > $(CHECKS)/cells/$(level).txt \
 	  && grep -H "^own cells " $(CHECKS)/cells/$(level).txt &&) true
 .PHONY: cell-classes
+
+# deepest victim-request queue of each bank over the bench's runs, for the RTL, for the room flag
+# held at 1 and for the room flag computed with a push in every cycle (mutants 17 and 27 of the
+# bank's draw). a record for the specification's bound, not a check
+VICTIM_QUEUE = $(CHECKS)/victim_queue
+VICTIM_PROBE = tests/traces/ksf_victim_queue_probe.sv
+
+victim-queue-depth victim-queue-held victim-queue-early: TRACE_BUILD += $(VICTIM_PROBE)
+
+victim-queue-held victim-queue-early: victim-queue-%:
+	$(call patched_rtl,$(VICTIM_QUEUE)/$*_rtl,$(BAD_RTL)/victim_room_$*.patch)
+	$(call trace_run,$(VICTIM_QUEUE)/$*,$(VICTIM_QUEUE)/$*_rtl)
+
+victim-queue-depth:
+	$(call trace_run,$(VICTIM_QUEUE)/rtl)
+	-$(MAKE) victim-queue-held
+	-$(MAKE) victim-queue-early
+	@for variant in rtl held early; do for log in $(VICTIM_QUEUE)/$$variant/*.log; do \
+	  run=$$(basename $$log .log); \
+	  result=$$(grep -q "BENCH PASS" $$log && echo PASS || grep -m1 "BENCH FAIL" $$log || echo "no verdict"); \
+	  peak=$$(sed -n 's/^victim queue peak bank [0-9]: //p' $$log | sort -n | tail -1); \
+	  echo "$$variant $$run peak $${peak:-none}: $$result"; \
+	done; done | tee $(VICTIM_QUEUE)/summary.txt
+.PHONY: victim-queue-depth victim-queue-held victim-queue-early
