@@ -136,3 +136,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - bank 3,669 (A), 3,687 (B)
      - ``r12_release.rst``
+   * - release 1.0.1 from an empty ``build/``, release bars
+     - both
+     - sign-off
+     - A: bank +124.5, top +14.8; B: bank +42.7, top +14.8
+     - 0
+     - A: bank +9.2, top +13.8; B: bank +9.7, top +13.8
+     -
+     - 0 (deck)
+     - bank 3,669 (A), 3,687 (B)
+     - ``r13_release_1_0_1.rst``

@@ -8,30 +8,41 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-**Release 1.0** is commit c84d096. Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of that commit with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (186 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. The table's figures come from that run (`runs/r12_release.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four. `signoff/pending` is empty.
+**Release 1.0.1** is commit cd08bc1 (release 1.0 was c84d096). Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of cd08bc1 with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (179 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. Release 1.0.1 changes only the bench (a case for the victim-request queue's issue limit and shorter waits) and the specification's text, so the layouts, netlists and timing are those of release 1.0. The table's figures come from the 1.0.1 run (`runs/r13_release_1_0_1.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four without a new record. `signoff/pending` is empty.
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
 | setup slack at SS, both modes | 0 | +124.5 ps | +42.7 ps | +14.8 ps | +14.8 ps | sign-off |
 | hold slack at SS and FF, both modes | 0 | +9.2 ps | +9.7 ps | +13.8 ps | +13.8 ps | sign-off |
+| periods, uncertainty and port delays | 1.25 ns (APB and shift 10 ns), uncertainty 40 ps setup and 8 ps hold, the port budgets | as limited | as limited | as limited | as limited | sign-off |
 | issue loop at SS | 80 ps reserve (A), one cycle (B) | 124.1 ps | 24.5 ps | | | `make check-issue-loop`, `make checks-eco` |
 | flat timing, func SS setup, FF hold | 0 | | | +27.4 ps, +4.9 ps | +24.5 ps, +5.0 ps | `make check-timing-flat`, `make checks-eco` |
 | insertion delay at SS, flat; skew | 595 ps; 100 ps | | | 453 ps; 53.8 ps | 453 ps; 53.2 ps | `make check-timing-flat`, `make checks-eco` |
-| static IR drop | 1% bank, 2% top | 0.55% | 0.55% | 1.06% | 1.06% | sign-off |
+| SLVT share of cells | 35% | 3.4% | 3.4% | 5.5% | 5.5% | `make check-slvt`, `make checks-eco` |
+| outline; starting utilization (bank), channels (top) | rectangle; 54%, 12 um | 85.37 x 130.68 um; 54.0% | 85.37 x 130.68 um; 54.0% | 425.57 x 155.52 um; 8.37 um | 425.57 x 155.52 um; 8.37 um | sign-off, `make check-channels`, `make checks-eco` |
+| pin sides, clock entry | fabric south, link east, APB and scan west; clock at the southwest corner | | | 234 port bits south, 59 east, 167 west; `clk` 4.0 um from the corner | as A | final DEF |
+| routing layers | M1-M6 bank, M1-M7 top | 0 nets above M6 | 0 nets above M6 | 0 nets above M7 | 0 nets above M7 | sign-off |
+| static IR drop, VDD and VSS | 1% bank, 2% top (3% a rail) | 0.55%, 0.25% | 0.55%, 0.26% | 1.06%, 1.01% | 1.06%, 1.01% | sign-off |
 | power at the workload (estimate) | | 31.1 mW | 31.2 mW | 156.9 mW with the banks | 157.0 mW with the banks | sign-off |
 | coverage, lines and branches | 90% | 99.6%, 99.5% | 99.6%, 99.5% | 99.0%, 98.6% | 99.0%, 98.6% | sign-off |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 19 | 26, 19 | 30, 20 | 30, 20 | sign-off |
-| ECO cells added, moved | 300 | | 164, 0 | | 0, 0 (DEF equal to A's) | sign-off `[frozen]`, `make check-top-eco` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 19 | 27, 19 | 30, 20 | 30, 20 | sign-off |
+| port traces against the first verified RTL | equal, cycle for cycle | | | 8 of 12 runs equal with the APB fix, 4 differ by the mask commit decided a cycle later; 12 of 12 equal to the reference traces | every run's first change from a `LOOKUP` under the new rule | `runs/r09_traces.rst`, `make check-traces`, `make checks-eco` |
+| ECO cells added, moved | 300 | | 164, 0, with the 5 new flops on existing clock leaves and chains | | 0, 0 (DEF equal to A's) | sign-off `[frozen]`, `make eco-layout`, `make check-top-eco` |
+| scan chains, longest; shift at 100 MHz, setup and hold slack | every flop but the synchronizers, 1,000 flops; 0 | 8, 710 flops; +3.32 ns, +9.2 ps | 8, 714 flops; +3.32 ns, +9.7 ps | 41, 785 flops; +4.09 ns, +13.8 ps | as A (equal DEF); +4.09 ns, +13.8 ps | `make check-scan`, `make checks-eco`, sign-off |
 | lookups per cycle, uniform addresses | 2.0 | | | 2.0 | 2.0 | bench |
+| bench, twelve runs together under the load of a second sign-off | 30 s | 26.6 s | 32.4 s | 30.2 s | 27.8 s | sign-off bench logs, `runs/r13_release_1_0_1.rst` |
+| bank-hit and victim-hit latency | 10 and 14 cycles | | | 8, 12 cycles | 8, 12 cycles | sign-off (bench) |
 | placed cells of its own | | 20,432 | 20,581 | 35,196 | 35,196 | sign-off, `make cell-classes` |
+| placed cells of the slice (top and four banks); SRAMs | about 103,000 planned; 23 | | | 116,924 (35,196 + 4 x 20,432); 23 | 117,520 (35,196 + 4 x 20,581); 23 | sign-off, final DEF |
 
-Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout), `runs/r12_release.rst` (release 1.0). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
+Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout), `runs/r12_release.rst` (release 1.0), `runs/r13_release_1_0_1.rst` (release 1.0.1). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
 
 Open:
 
-- Mutants 17 and 27 of the bank's draw (the victim request queue's room flag held at 1) survive in both revisions and are not equivalent: with the victim bank not taking requests and more than eight requests posted, the queue would overflow. No directed case exists for them. Revision A's bench stays frozen, so such a case would go into revision B's bench.
-- Survivors 0, 9 and 109 of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
-- Revision B's twelve bench runs took 34.7 s together in the release run, under load, against the 40 s that the bench may take.
+- Mutant 17 of the bank's draw (the victim-request queue's room flag held at 1) survives in both revisions. Mutant 27 (the flag computed one request early) is now caught by `victim_queue_room`. By the bound in the specification's Buffers paragraph, traffic from the ports cannot overflow the queue without the flag: the bench's deepest queue after reset is 5 with the flag held and 4 without (`make victim-queue-depth`). This rests on an argument from the RTL and a measurement, not a proof.
+- Survivors 0, 9 and 108 (109 in revision B) of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
+- The bench's twelve runs took 26.6 to 32.4 s together in the four configurations of the 1.0.1 run, under the load of the other sign-off, against a target of 30 s (30.2 s for `kestrel_sf` and 32.4 s for `ksf_bank-eco` are over it). The cuts removed 23 us of simulated time from revision A's 510 us and 40 us from revision B's 560 us. The rest is set by the design's reset, clear, handshake and walk times.
+- The port traces of the frozen RTL differ from those of the first verified RTL in 4 of the 12 runs, since the frozen RTL decides a mask commit one cycle later (`runs/r09_traces.rst`).
 
 ## Building
 
@@ -45,6 +56,7 @@ Open:
 | `make handoff` | the hand-off folders with the sign-off results, under `build/handoff/` |
 | `make checks`, `make checks-eco` | the project's own checks of revision A and of revision B |
 | `make model` | the two protocol models (outside CI) |
+| `make victim-queue-depth` | the deepest victim-request queue of each bank over the bench's runs, on the RTL and with mutants 17 and 27 of the bank's draw (a record, not a check) |
 | `signoff run signoff/ksf_bank.toml` | the bank's sign-off, then the same with `signoff/kestrel_sf.toml` |
 
 Test command: `make ci`.
