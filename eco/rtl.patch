@@ -79,7 +79,7 @@
  
    // port errors are answered without reading the arrays
    logic sel_pass;
-@@ -714,14 +723,17 @@
+@@ -716,14 +725,17 @@
    logic      result_answer;
  
    repl_t     wait_repl;
@@ -97,7 +97,7 @@
        end
      end
    end
-@@ -758,6 +770,7 @@
+@@ -760,6 +772,7 @@
      logic release_entry;
      logic decision_hold;
      logic result_here;
@@ -105,7 +105,7 @@
      logic lane_clk;
      logic repl_clk;
  
-@@ -767,6 +780,10 @@
+@@ -769,6 +782,10 @@
      assign decision_hold = cmp_hold && cmp_op.flight == 3'(e);
      assign result_here = result_valid && wait_head == 3'(e);
  
@@ -116,7 +116,7 @@
      always_ff @(posedge clk) begin
        if (rst) begin
          flight_valid[e] <= 1'b0;
-@@ -791,6 +808,17 @@
+@@ -793,6 +810,17 @@
        if (allocate) flight_set[e] <= slot_set;
      end
  
@@ -134,7 +134,7 @@
      ksf_clock_gate u_lane_gate (
        .clk         (clk),
        .enable      (decision_hold),
-@@ -800,7 +828,7 @@
+@@ -802,7 +830,7 @@
  
      ksf_clock_gate u_repl_gate (
        .clk         (clk),

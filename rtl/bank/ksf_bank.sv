@@ -402,22 +402,24 @@ module ksf_bank
   // tag SRAMs and the replacement word
   for (genvar k = 0; k < 4; k++) begin : g_tag_sram
     ksf_sram_256x64 u_sram (
-      .clk    (clk),
-      .enable (sram_enable),
-      .write  (sram_write[k]),
-      .addr   (sram_addr),
-      .wdata  (sram_wdata[k]),
-      .rdata  (sram_rdata[k])
+      .clk         (clk),
+      .enable      (sram_enable),
+      .test_enable (scan_en),
+      .write       (sram_write[k]),
+      .addr        (sram_addr),
+      .wdata       (sram_wdata[k]),
+      .rdata       (sram_rdata[k])
     );
   end
 
   ksf_sram_256x32 u_repl_sram (
-    .clk    (clk),
-    .enable (sram_enable),
-    .write  (sram_write[4]),
-    .addr   (sram_addr),
-    .wdata  (sram_wrepl),
-    .rdata  (sram_rrepl)
+    .clk         (clk),
+    .enable      (sram_enable),
+    .test_enable (scan_en),
+    .write       (sram_write[4]),
+    .addr        (sram_addr),
+    .wdata       (sram_wrepl),
+    .rdata       (sram_rrepl)
   );
 
   // slot register, pipeline copy
