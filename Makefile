@@ -31,8 +31,8 @@ endef
 BANK_VIEWS = $(BUILD)/ksf_bank/views/ksf_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/ksf_bank/views/ksf_bank_$(corner).lib)
 HANDOFF = gds v spef sdc
 
-settings_ksf_bank = flow/load.tcl tools/layout_steps.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc
-settings_kestrel_sf = flow/load.tcl tools/layout_steps.tcl flow/kestrel_sf/settings.tcl constraints/kestrel_sf.sdc $(BANK_VIEWS)
+settings_ksf_bank = flow/load.tcl tools/layout_steps.tcl flow/ksf_bank/settings.tcl constraints/ksf_bank.sdc flow/setup_reserve.tcl flow/ksf_bank/issue_loop.tcl
+settings_kestrel_sf = flow/load.tcl tools/layout_steps.tcl flow/kestrel_sf/settings.tcl constraints/kestrel_sf.sdc flow/setup_reserve.tcl $(BANK_VIEWS)
 blocks_kestrel_sf = $(BUILD)/ksf_bank/views/ksf_bank.gds
 
 define level_rules
@@ -57,7 +57,7 @@ $(eval $(call input_hash,$(1),place,$(BUILD)/$(1)/grid.odb $$(settings_$(1)) flo
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.sha
 	$$(call layout,$(1),flow/place.tcl,$(SLOW_CORNER)) > $(BUILD)/$(1)/place.log 2>&1
 
-$(eval $(call input_hash,$(1),cts,$(BUILD)/$(1)/place.odb $$(settings_$(1)) flow/cts.tcl))
+$(eval $(call input_hash,$(1),cts,$(BUILD)/$(1)/place.odb $$(settings_$(1)) flow/cts.tcl flow/scan_restitch.tcl))
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$(call layout,$(1),flow/cts.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/cts.log 2>&1
 

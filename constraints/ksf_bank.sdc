@@ -6,7 +6,8 @@ if {$mode ni {func shift}} { error "ksf_bank.sdc: unknown mode $mode" }
 # core clock
 set clk_period [expr {$mode eq "shift" ? 10000 : 1250}]
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 40 [get_clocks clk]
+set clk_setup_uncertainty 40
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test mode
@@ -45,22 +46,28 @@ set outside [at_mean_arrival clk]
 # about 150 ps, 350 um about 250 ps. each budget is the share of the period
 # that the top takes beyond the bank pin.
 
+# every data input starts at a register of the top, so the minimum is the
+# fastest flop's clock-to-Q at FF over the shortest route: SDFHx1 in SLVT
+# takes 22.9 ps at the least slew and load, 21.8 ps under the early derate.
+# the scan inputs come from the top's ports and keep 0.
+set top_register_min 20
+
 # registered at the top, 40%
 set near_inputs [get_ports {lane0_data* lane1_data* move_mask* rst bank_id* vic_req_ready}]
 set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] $near_inputs
-set_input_delay {*}$outside -min 0 $near_inputs
+set_input_delay {*}$outside -min $top_register_min $near_inputs
 
 # registered in the east column, 48%
 set far_inputs [get_ports {vic_rsp_valid vic_rsp_data* spill_done_valid spill_done_tag*}]
 set_input_delay {*}$outside -max [expr {0.48 * $clk_period}] $far_inputs
-set_input_delay {*}$outside -min 0 $far_inputs
+set_input_delay {*}$outside -min $top_register_min $far_inputs
 
 # the route stage forwards both lanes or neither after comparing the
 # sector table, the walk set and every bank's free count, so valids and
 # moves come late, 60%.
 set decided_inputs [get_ports {lane0_valid lane1_valid move_in_valid move_in_data* move_out_ready}]
 set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] $decided_inputs
-set_input_delay {*}$outside -min 0 $decided_inputs
+set_input_delay {*}$outside -min $top_register_min $decided_inputs
 
 # into registers of the south strip, 40%
 set near_outputs [get_ports {rsp_valid rsp_data* walk_read_done move_pending init_done}]

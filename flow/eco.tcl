@@ -3,6 +3,7 @@ read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
+source flow/setup_reserve.tcl
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers

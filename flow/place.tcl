@@ -6,12 +6,12 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # first placement
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 source flow/scan_stitch.tcl
 
 # second placement with the chains
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # port buffers, repair and legalize
 # the nets between the ports and their buffers are kept, or repair later

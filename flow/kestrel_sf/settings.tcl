@@ -51,12 +51,20 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # the kit's limit is 60 ps at typical, and the tree is built to meet it at SS
 set clock_max_slew 55
+# where the SRAMs take their clock (see cts.tcl)
+set sram_clock_source leaf
+# the SRAMs' own clock gates drive 25 fF each
+set sram_gate ICGx4_ASAP7_75t_L
 
 # repair
 # sign-off's setup reads up to 20 ps below the flow's on the long bank-to-bank
 # paths, and flat hold at the ports up to 10 ps below the top's alone
 set setup_margin 25
+# the stock list's *xp* bars the hold cells too; repair frees them for hold alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 15
 
 # placement
 set place_density 0.60
+# timing-driven placement keeps its buffers and sizes
+set place_keep_resize 1

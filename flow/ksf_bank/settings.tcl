@@ -46,12 +46,24 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # the kit's limit is 60 ps at typical, and the tree is built to meet it at SS
 set clock_max_slew 55
+# where the SRAMs take their clock (see cts.tcl)
+set sram_clock_source port
+# the SRAMs' own clock gates drive 25 fF each
+set sram_gate ICGx4_ASAP7_75t_L
 
 # repair
-# the issue loop keeps 80 ps at sign-off for the ECO, and sign-off's slack
-# reads about 20 ps below the flow's
-set setup_margin 100
+# in release 1.0.1 sign-off read the worst setup path 5.1 ps above the
+# flow's final figure (124.5 against 119.4 ps), and the routed estimate lay
+# 3.6 ps below the tree stage's. the margin covers that loss four times over.
+set setup_margin 20
+# the issue loop keeps 80 ps at sign-off for the ECO (flow/setup_reserve.tcl)
+set setup_reserve 80
+# the stock list's *xp* bars the hold cells too; repair frees them for hold alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set hold_margin 10
 
 # placement
 set place_density 0.65
+# timing-driven placement keeps no buffers of its own: 1,123 of them were
+# kept in release 1.0.1, on paths with over 70 ps of slack
+set place_keep_resize 0
