@@ -12,7 +12,7 @@ endef
 
 .PHONY: checks check-x check-scan check-scan-bad check-timing-flat check-timing-flat-bad check-slvt check-channels traces check-traces check-eq
 
-checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop check-feed-points
+checks: check-x check-scan check-slvt check-channels check-traces check-eq check-timing-flat check-issue-loop check-feed-points check-cell-goals
 
 # unknown control outputs after reset
 X_RTL_ROOT ?=
@@ -171,6 +171,18 @@ cell-classes:
 	$(foreach level,$(LEVELS),$(call cell_classes,$(BUILD)/$(level)/final.def,$(BUILD)/$(level)/synth.v) > $(CHECKS)/cells/$(level).txt \
 	  && grep -H "^own cells " $(CHECKS)/cells/$(level).txt &&) true
 .PHONY: cell-classes
+
+# cell goals of release 1.1 for the bank, the top and the slice; the bad case
+# holds release 1.0.1's counts and must fail
+CELL_GOALS = --goal bank_cells=18800 --goal top_cells=31500 --goal slice_cells=107000 \
+  --goal bank_hold_buffers=1000 --goal top_hold_buffers=1800 --goal top_repeaters=1000
+check-cell-goals: cell-classes
+	! python3 scripts/cell_goals.py tests/cases/cell_goals_bad/bank.txt tests/cases/cell_goals_bad/top.txt \
+	  tests/cases/cell_goals_bad/top.def $(CELL_GOALS) > $(CHECKS)/cells/goals_bad.txt
+	grep -q "FAIL cell goals: bank_cells" $(CHECKS)/cells/goals_bad.txt
+	python3 scripts/cell_goals.py $(CHECKS)/cells/ksf_bank.txt $(CHECKS)/cells/kestrel_sf.txt \
+	  $(BUILD)/kestrel_sf/final.def $(CELL_GOALS) | tee $(CHECKS)/cells/goals.txt
+.PHONY: check-cell-goals
 
 # deepest victim-request queue of each bank over the bench's runs, for the RTL, for the room flag
 # held at 1 and for the room flag computed with a push in every cycle (mutants 17 and 27 of the
