@@ -46,12 +46,16 @@ proc chain_ends {chain} {
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set tail $bterm
   set net [$bterm getNet]
+  # only through buffers that drive nothing else, since a repair buffer can
+  # serve the last flop's logic loads too
   for {set steps 0} {$steps < 8} {incr steps} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    incr loads [llength [$net getBTerms]]
+    if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} break
     set tail [$driver findITerm A]
     set net [$tail getNet]
   }
@@ -151,12 +155,37 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
   }
 }
 
-# nets left with a driver alone
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal] && [string match *_scan [$net getName]]} {
-    [lindex $iterms 0] disconnect
-    odb::dbNet_destroy $net
+# buffers that drove only the old chain, and nets left with a driver alone
+set left [$block getNets]
+while {[llength $left]} {
+  set next_round {}
+  foreach net $left {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$driver eq "" || $loads > 0} continue
+    set inst [$driver getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDontTouch]} {
+      set input [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      if {$input ne "NULL"} { lappend next_round $input }
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      $driver disconnect
+      odb::dbNet_destroy $net
+    }
   }
+  set left $next_round
+}
+
+# scan outputs keep nets of their own names, so that the netlist has no assign
+foreach chain [dict keys $scan_chains] {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  if {[$net getName] eq [$bterm getName]} continue
+  if {[$block findNet [$bterm getName]] ne "NULL"} { error "scan: a net named [$bterm getName] is in the way" }
+  $net rename [$bterm getName]
 }

@@ -68,18 +68,21 @@ foreach clock [lsort -unique [dict values $scan_chains]] {
       }
     }
 
-    # the RTL ties scan_out low, so its tie cell goes
+    # the RTL ties scan_out low, so its tie cell goes, with the buffers that
+    # synthesis put behind it
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    if {$old ne "NULL"} {
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] <= 1} {
+      set next "NULL"
       foreach iterm [$old getITerms] {
         set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
+        if {![$iterm isOutputSignal] || ![string match {[BT][UI]*} [[$driver getMaster] getName]]} continue
+        if {[$driver findITerm A] ne "NULL"} { set next [[$driver findITerm A] getNet] }
+        odb::dbInst_destroy $driver
       }
-      if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+      set old $next
     }
     $scan_out connect $previous
     puts "scan: chain $chain on $clock, [llength $ordered] flops"

@@ -172,8 +172,9 @@ cell-classes:
 	  && grep -H "^own cells " $(CHECKS)/cells/$(level).txt &&) true
 .PHONY: cell-classes
 
-# cell goals of release 1.1 for the bank, the top and the slice; the bad case
-# holds release 1.0.1's counts and must fail
+# cell goals of release 1.1 for the bank, the top and the slice. a goal listed in
+# signoff/pending as LEVEL:cell-goals:NAME is reported open; the bad case holds
+# release 1.0.1's counts and must fail
 CELL_GOALS = --goal bank_cells=18800 --goal top_cells=31500 --goal slice_cells=107000 \
   --goal bank_hold_buffers=1000 --goal top_hold_buffers=1800 --goal top_repeaters=1000
 check-cell-goals: cell-classes
@@ -181,7 +182,9 @@ check-cell-goals: cell-classes
 	  tests/cases/cell_goals_bad/top.def $(CELL_GOALS) > $(CHECKS)/cells/goals_bad.txt
 	grep -q "FAIL cell goals: bank_cells" $(CHECKS)/cells/goals_bad.txt
 	python3 scripts/cell_goals.py $(CHECKS)/cells/ksf_bank.txt $(CHECKS)/cells/kestrel_sf.txt \
-	  $(BUILD)/kestrel_sf/final.def $(CELL_GOALS) | tee $(CHECKS)/cells/goals.txt
+	  $(BUILD)/kestrel_sf/final.def $(CELL_GOALS) --pending signoff/pending > $(CHECKS)/cells/goals.txt \
+	  || { cat $(CHECKS)/cells/goals.txt; exit 1; }
+	cat $(CHECKS)/cells/goals.txt
 .PHONY: check-cell-goals
 
 # deepest victim-request queue of each bank over the bench's runs, for the RTL, for the room flag

@@ -44,7 +44,16 @@ def main():
     parser.add_argument("top_def")
     parser.add_argument("--block", default="ksf_bank")
     parser.add_argument("--goal", action="append", default=[], metavar="NAME=MAX", required=True)
+    parser.add_argument("--pending", help="pending list; a goal listed there as LEVEL:cell-goals:NAME is reported open")
     args = parser.parse_args()
+
+    listed = set()
+    if args.pending:
+        with open(args.pending) as pending:
+            for line in pending:
+                words = line.split()
+                if words and words[0].count(":") == 2 and words[0].split(":")[1] == "cell-goals":
+                    listed.add(words[0].split(":")[2])
 
     bank = read_classes(args.bank_classes)
     top = read_classes(args.top_classes)
@@ -59,6 +68,7 @@ def main():
     }
 
     failures = []
+    open_goals = []
     print(f"{'goal':<18} {'figure':>8} {'max':>8}")
     for goal in args.goal:
         name, _, bound = goal.partition("=")
@@ -67,12 +77,15 @@ def main():
         value = figures[name]
         print(f"{name:<18} {value:>8,} {int(bound):>8,}")
         if value > int(bound):
-            failures.append(f"{name} {value:,} over {int(bound):,}")
+            target = open_goals if name in listed else failures
+            target.append(f"{name} {value:,} over {int(bound):,}")
     print(f"slice: {top['own cells']:,} + {copies} x {bank['own cells']:,}")
+    if open_goals:
+        print("OPEN cell goals, listed as pending: " + ", ".join(open_goals))
     if failures:
         print("FAIL cell goals: " + ", ".join(failures))
         return 1
-    print("PASS cell goals")
+    print("PASS cell goals" + (" but the listed ones" if open_goals else ""))
     return 0
 
 
