@@ -592,7 +592,7 @@ A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where ut
 Clock tree
 ----------
 
-The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 610 buffers in up to eleven levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The SRAMs hang on the register tree. Each SRAM clock pin is driven by a copy of the nearest ungated leaf buffer, placed beside the pin.
+The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 610 buffers in up to eleven levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The top's SRAMs hang on the register tree. Each of their clock pins is driven by a copy of the nearest ungated leaf buffer, placed beside the pin. A bank's SRAMs are clocked ahead of its registers instead. One BUFx12 at their clock pins takes the clock from the bank's clock pin, ahead of the tree's root, and drives each SRAM's own clock gate (``ICGx4_ASAP7_75t_L``), which stands beside the SRAM's clock pin. The SRAM then sees its edge about 20 ps before the write-data registers at FF, where the SRAMs' 50 ps of hold would otherwise take a hold cell on each of the 288 write-data pins. The address and write-data pins keep over 700 ps of setup slack at SS, and the read path gains the same time.
 
 At SS, measured flat on the final layouts of commit 781a5c8, the banks' registers are clocked at 399 to 427 ps, the top's at 420 to 453 ps and the SRAMs at 429 to 446 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (53.8 ps as built). ``apb_clk`` has its own tree of 32 buffers for 514 registers, at 236 to 247 ps.
 
@@ -630,7 +630,11 @@ The bank's port budgets follow from the top floorplan. A register and 160 um of 
 
 Scan ports take 500 ps in func and 2 ns in shift. The issue loop keeps at least 80 ps of setup slack at SS for the ECO to spend.
 
+Every data input of a bank is driven from a register of the top, through logic or wire alone, so its minimum input delay is that register's clock-to-output at FF over the shortest route. The fastest flop of the kit, ``SDFHx1`` in SLVT, takes 22.9 ps from clock to ``QN`` at the least slew and load, and 21.8 ps under the 0.95 early derate, so the data inputs take a minimum of 20 ps in both modes. ``scan_in`` comes straight from the top's scan ports and keeps a minimum of 0. Skew between the top's registers and a bank's is not part of this figure. The flat FF hold check of both modes (``make check-timing-flat``) covers it on the final layouts.
+
 Scan and clock gating
 ---------------------
 
-Every flop but the synchronizers is a scan flop. The first synthesis gave each bank about 5,700 flops and the top 6,600, so a bank has eight chains and the top eight for its own ``clk`` flops and one for the ``apb_clk`` flops: 41 chains, none over 1,000 flops, none mixing clocks, none ending on a synchronizer's first stage. Top chain ``8b+c`` is bank ``b``'s chain ``c`` (32 to 39 are the top's ``clk`` chains and 40 the APB chain). Chains are stitched by placement. Clock gates are ICG cells behind ``ksf_clock_gate``, with the test enable on ``scan_en``, on every queue and buffer entry.
+Every flop but the synchronizers is a scan flop. The first synthesis gave each bank about 5,700 flops and the top 6,600, so a bank has eight chains and the top eight for its own ``clk`` flops and one for the ``apb_clk`` flops: 41 chains, none over 1,000 flops, none mixing clocks, none ending on a synchronizer's first stage. Top chain ``8b+c`` is bank ``b``'s chain ``c`` (32 to 39 are the top's ``clk`` chains and 40 the APB chain). Chains are stitched by placement first and again after the clock tree, leaf by leaf. The leaves of a clock are cut into vertical bands of equal flop count, one chain to a band, the band is walked in 10 um strips that turn at each end, and the flops of one leaf follow each other nearest first. A shift path then has its launch and capture on one leaf except at the few steps between leaves, and only those steps need hold cells. Clock gates are ICG cells behind ``ksf_clock_gate``, with the test enable on ``scan_en``, on every queue and buffer entry.
+
+Each bank SRAM's wrapper also gates the macro's clock with the SRAM's enable. The SRAM's Liberty view charges 1.345 pJ for each clock edge, enabled or not, which made the five SRAMs of a bank 10.8 mW of its 31.1 mW at the workload of release 1.0.1 while their enable was high in 68.5% of the cycles. The enable is the issue register's ``sram_enable``, a flop, so the gate's enable has the whole cycle. A macro that sees no edge holds its read data, as it does for an edge with its enable low, so the ports and registers behave as before. The top's SRAMs keep a free-running clock, since their enables are formed in the same cycle by the victim bank's and queue's issue logic.
