@@ -168,7 +168,7 @@ while {[llength $left]} {
     }
     if {$driver eq "" || $loads > 0} continue
     set inst [$driver getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDontTouch]} {
+    if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set input [[$inst findITerm A] getNet]
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $net
