@@ -173,7 +173,7 @@ cell-classes:
 .PHONY: cell-classes
 
 # cell goals of release 1.1 for the bank, the top and the slice. a goal listed in
-# signoff/pending as LEVEL:cell-goals:NAME is reported open; the bad case holds
+# signoff/pending as LEVEL:goals:NAME is reported open; the bad case holds
 # release 1.0.1's counts and must fail
 CELL_GOALS = --goal bank_cells=18800 --goal top_cells=31500 --goal slice_cells=107000 \
   --goal bank_hold_buffers=1000 --goal top_hold_buffers=1800 --goal top_repeaters=1000

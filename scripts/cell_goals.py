@@ -44,7 +44,7 @@ def main():
     parser.add_argument("top_def")
     parser.add_argument("--block", default="ksf_bank")
     parser.add_argument("--goal", action="append", default=[], metavar="NAME=MAX", required=True)
-    parser.add_argument("--pending", help="pending list; a goal listed there as LEVEL:cell-goals:NAME is reported open")
+    parser.add_argument("--pending", help="pending list; a goal listed there as LEVEL:goals:NAME is reported open")
     args = parser.parse_args()
 
     listed = set()
@@ -52,7 +52,7 @@ def main():
         with open(args.pending) as pending:
             for line in pending:
                 words = line.split()
-                if words and words[0].count(":") == 2 and words[0].split(":")[1] == "cell-goals":
+                if words and words[0].count(":") == 2 and words[0].split(":")[1] == "goals":
                     listed.add(words[0].split(":")[2])
 
     bank = read_classes(args.bank_classes)
