@@ -146,3 +146,83 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 (deck)
      - bank 3,669 (A), 3,687 (B)
      - ``r13_release_1_0_1.rst``
+   * - power of release 1.0.1 by group (no new run)
+     - both
+     - sign-off reports
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r14_power_breakdown.rst``
+   * - bank runs 1 to 5: SRAM clock gates and drivers, chains by leaf, hold cells
+     - ``ksf_bank``
+     - clock tree
+     - +98.9 to +105.9
+     - 0
+     - +9.9 to +10.2
+     -
+     -
+     - 3,524 to 3,578 (run 5 and run 1)
+     - ``r15_bank_recovery.rst``
+   * - bank runs 6 to 9: input minimum, setup margin and reserve, no placement buffers
+     - ``ksf_bank``
+     - routed, filled
+     - +41.7 to +66.0
+     - 0
+     - +10.8 to +12.5
+     - 0
+     - 0
+     - 3,488 (run 9)
+     - ``r15_bank_recovery.rst``
+   * - bank run 8, restitch moved a logic buffer (failed sign-off's equiv and gatesim)
+     - ``ksf_bank``
+     - sign-off
+     - +50.4
+     - 0
+     - +10.8
+     -
+     - 0 (deck)
+     - 3,519
+     - ``r15_bank_recovery.rst``
+   * - top T1, chains by leaf and hold cells
+     - ``kestrel_sf``
+     - routed, filled
+     - +25.6
+     - 0
+     - +15.2
+     - 1 edge short
+     - 0
+     - 5,351
+     - ``r16_top_recovery.rst``
+   * - top T2, no placement buffers (failed)
+     - ``kestrel_sf``
+     - global route
+     - -42.8 at CTS
+     - -46.0 at CTS
+     - +15.1
+     - GRT-0116
+     -
+     -
+     - ``r16_top_recovery.rst``
+   * - top T3 and T4, regions for the route stage or the victim column (failed)
+     - ``kestrel_sf``
+     - global route
+     - -51.6 to +38.2 at placement
+     -
+     -
+     - 97 to 63,874 edges short
+     -
+     -
+     - ``r16_top_recovery.rst``
+   * - release 1.1, first clean run (failed at the top's extraction)
+     - both
+     - bank sign-off; top ECO stage
+     - top -226.5 at global route
+     - top -4,498.7 at global route
+     - bank +12.5 (flow)
+     - up to 281% near (295.3, 22.8) um
+     - top 26 shorts
+     - bank 3,488
+     - ``r17_release_1_1_attempt.rst``
