@@ -26,7 +26,7 @@ Levels
 
 The cell figures are those of the first synthesis with the replay queue at its largest accepted depth, which comes nearest the plan's 22,000 cells per bank. The top exceeds its first estimate of 15,000 by the sector table (about 5,000 cells, compared with both route entries every cycle) and the 64 response slots (about 4,900). The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
 
-The layout adds repair and tree cells to each level. The planned placed size, from the final layouts of the base revision (``make cell-classes``), is:
+The layout adds repair and tree cells to each level. The planned placed size, from the final layouts of the area recovery (``make cell-classes``: the bank's final layout and the top's best one, T1 of the top's recovery record), is:
 
 .. list-table:: Placed cells
    :header-rows: 1
@@ -35,31 +35,31 @@ The layout adds repair and tree cells to each level. The planned placed size, fr
      - ``ksf_bank``
      - ``kestrel_sf`` (own)
    * - synthesized logic, registers and clock gates
-     - 15,935
-     - 24,479
+     - 15,946
+     - 24,231
    * - clock tree
-     - 461
-     - 646
+     - 488
+     - 674
    * - port buffers
-     - 356
+     - 367
      - 389
    * - setup repair
-     - 1,196
-     - 3,604
-   * - hold buffers (scan inputs, SRAM write data, input ports)
-     - 2,421
-     - 3,980
-   * - repeaters (the south strip's east-west nets)
-     - 2
-     - 2,046
+     - 627
+     - 3,946
+   * - hold buffers (scan inputs, register inputs, the replacement SRAM's write data)
+     - 253
+     - 1,445
+   * - repeaters (slew buffers; at the top the south strip's east-west nets)
+     - 445
+     - 1,969
    * - ties
      - 61
      - 52
    * - total
-     - 20,432
-     - 35,196
+     - 18,187
+     - 32,706
 
-The slice places about 117,000 cells of its own, taps, endcaps, fill and decap apart.
+The slice places about 105,500 cells of its own, taps, endcaps, fill and decap apart.
 
 .. list-table:: Top units
    :header-rows: 1

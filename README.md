@@ -35,20 +35,41 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 | placed cells of its own | | 20,432 | 20,581 | 35,196 | 35,196 | sign-off, `make cell-classes` |
 | placed cells of the slice (top and four banks); SRAMs | about 103,000 planned; 23 | | | 116,924 (35,196 + 4 x 20,432); 23 | 117,520 (35,196 + 4 x 20,581); 23 | sign-off, final DEF |
 
-Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout), `runs/r12_release.rst` (release 1.0), `runs/r13_release_1_0_1.rst` (release 1.0.1). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
+The table above is that of release 1.0.1. The main branch has moved on to the area and power recovery of release 1.1, described below. Run records: `runs/r08_closure.rst` (base), `runs/r09_traces.rst` (port traces), `runs/r10_revision_b_eco.rst` (ECO), `runs/r11_clean_signoff.rst` (clean checkout), `runs/r12_release.rst` (release 1.0), `runs/r13_release_1_0_1.rst` (release 1.0.1). The bank's 0.55% assumes the feed of `u_bank0`'s phase of the top's M7 straps. Timing that involves the SRAMs rests on their typical-only views and is an estimate. Revision B's top has revision A's layout, and signoff refuses a start layout equal to the final one, so its `[frozen]` table compares the netlist with revision A's and `make check-top-eco` compares the DEFs.
 
 Open:
 
+- Release 1.1, the area and power recovery, is in progress on the main branch (below). Its top does not yet route clean from a clean checkout, and the top's cell and repeater goals are unmet.
 - Mutant 17 of the bank's draw (the victim-request queue's room flag held at 1) survives in both revisions. Mutant 27 (the flag computed one request early) is now caught by `victim_queue_room`. By the bound in the specification's Buffers paragraph, traffic from the ports cannot overflow the queue without the flag: the bench's deepest queue after reset is 5 with the flag held and 4 without (`make victim-queue-depth`). This rests on an argument from the RTL and a measurement, not a proof.
 - Survivors 0, 9 and 108 (109 in revision B) of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
 - The bench's twelve runs took 26.6 to 32.4 s together in the four configurations of the 1.0.1 run, under the load of the other sign-off, against a target of 30 s (30.2 s for `kestrel_sf` and 32.4 s for `ksf_bank-eco` are over it). The cuts removed 23 us of simulated time from revision A's 510 us and 40 us from revision B's 560 us. The rest is set by the design's reset, clear, handshake and walk times.
 - The port traces of the frozen RTL differ from those of the first verified RTL in 4 of the 12 runs, since the frozen RTL decides a mask commit one cycle later (`runs/r09_traces.rst`).
 
+## Release 1.1, in progress
+
+Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r17_release_1_1_attempt.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers, and the bank's timing-driven placement keeps no buffers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
+
+Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, `runs/r17_release_1_1_attempt.rst`) built both banks, but the top's routed layout had 26 shorts in the south strip's crowded band, and extraction refused it. Each figure below names the layout that it comes from.
+
+| goal | 1.0.1 | 1.1 goal | measured | layout |
+|---|---|---|---|---|
+| bank placed cells | 20,432 | 18,800 | 18,187 | bank run 9 (`runs/r15_bank_recovery.rst`), byte-equal in the clean run |
+| top placed cells of its own | 35,196 | 31,500 | 32,706 (open) | top T1 (`runs/r16_top_recovery.rst`); 34,333 in the clean run |
+| slice placed cells | 116,924 | 107,000 | 105,454 (32,706 + 4 x 18,187) | T1 and bank run 9 |
+| hold buffers, bank and top | 2,421, 3,980 | 1,000, 1,800 | 253, 1,445 | bank run 9, T1 |
+| repeaters at the top | 2,046 | 1,000 | 1,969 (open) | T1; 1,149 in the clean run |
+| bank power at the workload | 31.12 mW | 30.40 mW | 27.58 mW | bank run 7, sign-off's power check |
+| slice power, top with banks | 156.93 mW | 153.0 mW, logic 5% lower | not measured | |
+
+The top's own cells and repeaters are listed in `signoff/pending` with their causes. The south strip's east-west tracks limit both. Moving the route stage next to the banks by a region made the strip unroutable in every box tried, and so did timing-driven placement without its buffers.
+
+A sign-off run refuses `--release` and `--record` together, so a release with moved figures takes `make signoff SIGNOFF_FLAGS=--record` first and then the run with `--release`.
+
 ## Building
 
 | command | result |
 |---|---|
-| `make ci` | the landing checks (the test command): 7 minutes 7 seconds for `.ci/run` in a fresh clone with an empty `HOME` at commit 9920ff8 |
+| `make ci` | the landing checks (the test command): 8 minutes 24 seconds for `.ci/run` in a fresh clone with an empty `HOME` at commit dd4556e |
 | `make synth`, `make place`, `make final` | synthesis, placement or the full layout of the bank and then the top |
 | `make` | both levels of both revisions and their views (GDS, LEF, Liberty, netlist, SPEF, SDC), under `build/flow/<level>/views/` and `build/eco/flow/<level>/views/` |
 | `make signoff` | `make`, the four sign-off runs and the own checks of both revisions |
@@ -56,6 +77,7 @@ Open:
 | `make handoff` | the hand-off folders with the sign-off results, under `build/handoff/` |
 | `make checks`, `make checks-eco` | the project's own checks of revision A and of revision B |
 | `make model` | the two protocol models (outside CI) |
+| `make check-cell-goals` | the cell goals of release 1.1 for the bank, the top and the slice, from `make cell-classes`; a goal listed in `signoff/pending` is reported open |
 | `make victim-queue-depth` | the deepest victim-request queue of each bank over the bench's runs, on the RTL and with mutants 17 and 27 of the bank's draw (a record, not a check) |
 | `signoff run signoff/ksf_bank.toml` | the bank's sign-off, then the same with `signoff/kestrel_sf.toml` |
 
