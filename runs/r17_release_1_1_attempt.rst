@@ -15,6 +15,29 @@ The bank's layout came out byte-equal to bank run 9 of the working tree (``runs/
    eco: against the start, 168 cells added, 1 removed, 0 resized, 0 moved
    eco timing shift FF: setup 3425.84, hold 12.39
 
+``signoff run signoff/ksf_bank.toml --record`` in the clone, without the release bars, gave ``SIGNOFF PASS ksf_bank: 28 passed``:
+
+.. code-block:: text
+
+   placed_cells 18187 (at most 18800)    power_mw 27.567 (at most 30.4)
+   setup_slack_func_SS_ns 0.060878       hold_slack_func_FF_ns 0.012687
+   ir_drop_pct 0.3276                    clock_skew_ns 0.0183
+   mutants: 28 of 30 caught (2 others proved equivalent, 1 set aside); control: 19 of 20 caught
+   lines 99.59%, branches 99.52%
+
+Its power by group is 24.23 mW in the SRAMs (16.00 fixed, 8.23 from Liberty), 1.52 mW sequential, 1.08 mW combinational and 0.73 mW clock, against 27.62, 1.46, 1.28 and 0.76 mW in release 1.0.1.
+
+By cell kind (``power/instances.tsv``), from release 1.0.1 to this run: hold buffers 0.22 to 0.01 mW, setup repair 0.22 to 0.11 mW, clock tree buffers 0.71 to 0.63 mW, registers 1.46 to 1.52 mW, clock gates 0.05 to 0.11 mW (the five SRAM gates) and repeaters 0.00 to 0.11 mW.
+
+Revision B's configuration first failed ``frozen``, because its exceptions still named the fifteen gates that the ECO removed from the old base (``fail placement: 1 changes: _18494_ (removed)``). With the exceptions updated to the one gate that the ECO removes here, ``signoff run signoff/ksf_bank-eco.toml --record`` gave ``SIGNOFF PASS ksf_bank-eco: 29 passed``: 18,354 placed cells, 168 added and none moved, setup +43.6 ps, hold +12.5 ps, 27.67 mW, static drop 0.33%, and 28 of 30 and 19 of 20 mutants caught. ``make check-issue-loop check-issue-loop-eco`` in the clone read:
+
+.. code-block:: text
+
+   issue loop: worst path lane1_valid -> u_input_queue.free[3]$_SDFF_PP0_/D, setup slack 115.1 ps, reserve 80 ps
+   issue loop: worst path flight_set[38]$_DFFE_PP_/QN -> slot_op[31]$_DFF_P_/D, setup slack 25.0 ps, reserve 0 ps
+
+Both sign-offs wrote their figures to ``runs/signoff.csv``.
+
 A sign-off run with ``--release --record`` together is refused (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so the record must be written by a run of its own before the release run. Both banks were then signed off with ``--record`` alone in the same clone (below).
 
 The top

@@ -49,7 +49,7 @@ Open:
 
 Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r17_release_1_1_attempt.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers, and the bank's timing-driven placement keeps no buffers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
 
-Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, `runs/r17_release_1_1_attempt.rst`) built both banks, but the top's routed layout had 26 shorts in the south strip's crowded band, and extraction refused it. Each figure below names the layout that it comes from.
+Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, `runs/r17_release_1_1_attempt.rst`) built both banks, but the top's routed layout had 26 shorts in the south strip's crowded band, and extraction refused it. In that clone `signoff run signoff/ksf_bank.toml --record`, without the release bars, gave SIGNOFF PASS (28 checks): setup +60.9 ps at SS, hold +12.7 ps at FF, static drop 0.33%, 27.57 mW, coverage 99.6% of lines and 99.5% of branches, and 28 of 30 mutants and 19 of 20 control mutants caught. Revision B, made by the ECO script on that base (168 cells added, none moved), gave SIGNOFF PASS for `ksf_bank-eco` (29 checks) in the same way: +43.6 ps and +12.5 ps, 27.67 mW, 28 of 30 and 19 of 20 mutants. `make check-issue-loop` read 115.1 ps against the 80 ps reserve in revision A and 25.0 ps in one cycle in revision B. `runs/signoff.csv` holds both banks' new figures. Each figure below names the layout that it comes from.
 
 | goal | 1.0.1 | 1.1 goal | measured | layout |
 |---|---|---|---|---|
@@ -58,7 +58,7 @@ Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, 
 | slice placed cells | 116,924 | 107,000 | 105,454 (32,706 + 4 x 18,187) | T1 and bank run 9 |
 | hold buffers, bank and top | 2,421, 3,980 | 1,000, 1,800 | 253, 1,445 | bank run 9, T1 |
 | repeaters at the top | 2,046 | 1,000 | 1,969 (open) | T1; 1,149 in the clean run |
-| bank power at the workload | 31.12 mW | 30.40 mW | 27.58 mW | bank run 7, sign-off's power check |
+| bank power at the workload | 31.12 mW | 30.40 mW | 27.57 mW | the clean run's bank, sign-off |
 | slice power, top with banks | 156.93 mW | 153.0 mW, logic 5% lower | not measured | |
 
 The top's own cells and repeaters are listed in `signoff/pending` with their causes. The south strip's east-west tracks limit both. Moving the route stage next to the banks by a region made the strip unroutable in every box tried, and so did timing-driven placement without its buffers.
