@@ -8,7 +8,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-**Release 1.0.1** is commit cd08bc1 (release 1.0 was c84d096). Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of cd08bc1 with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (179 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. Release 1.0.1 changes only the bench (a case for the victim-request queue's issue limit and shorter waits) and the specification's text, so the layouts, netlists and timing are those of release 1.0. The table's figures come from the 1.0.1 run (`runs/r13_release_1_0_1.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four without a new record. `signoff/pending` is empty.
+**Release 1.0.1** is commit cd08bc1 (release 1.0 was c84d096). Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of cd08bc1 with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (179 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. Release 1.0.1 changes only the bench (a case for the victim-request queue's issue limit and shorter waits) and the specification's text, so the layouts, netlists and timing are those of release 1.0. The table's figures come from the 1.0.1 run (`runs/r13_release_1_0_1.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four without a new record. `signoff/pending` was empty at release 1.0.1 and now lists the two unmet goals of release 1.1 (below).
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -55,7 +55,7 @@ Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, 
 |---|---|---|---|---|
 | bank placed cells | 20,432 | 18,800 | 18,187 | bank run 9 (`runs/r15_bank_recovery.rst`), byte-equal in the clean run |
 | top placed cells of its own | 35,196 | 31,500 | 32,706 (open) | top T1 (`runs/r16_top_recovery.rst`); 34,333 in the clean run |
-| slice placed cells | 116,924 | 107,000 | 105,454 (32,706 + 4 x 18,187) | T1 and bank run 9 |
+| slice placed cells | 116,924 | 107,000 | 105,454 (32,706 + 4 x 18,187) | T1 and bank run 9; 107,081 with the clean run's top |
 | hold buffers, bank and top | 2,421, 3,980 | 1,000, 1,800 | 253, 1,445 | bank run 9, T1 |
 | repeaters at the top | 2,046 | 1,000 | 1,969 (open) | T1; 1,149 in the clean run |
 | bank power at the workload | 31.12 mW | 30.40 mW | 27.57 mW | the clean run's bank, sign-off |
