@@ -52,38 +52,45 @@ set outside [at_mean_arrival clk]
 # the scan inputs come from the top's ports and keep 0.
 set top_register_min 20
 
+# the flow's repair may ask the paths through the data ports for more than
+# their budgets (port_reserve in the settings, applied by the flow's setup
+# reserve), so that the bank's timing views leave the top the slack that
+# these paths had in release 1.0.1. sign-off and the views read the budgets
+# alone.
+set port_budget_reserve [expr {[info exists ::PORT_SETUP_RESERVE] ? $::PORT_SETUP_RESERVE : 0}]
+
 # registered at the top, 40%
 set near_inputs [get_ports {lane0_data* lane1_data* move_mask* rst bank_id* vic_req_ready}]
-set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] $near_inputs
+set_input_delay {*}$outside -max [expr {0.40 * $clk_period + $port_budget_reserve}] $near_inputs
 set_input_delay {*}$outside -min $top_register_min $near_inputs
 
 # registered in the east column, 48%
 set far_inputs [get_ports {vic_rsp_valid vic_rsp_data* spill_done_valid spill_done_tag*}]
-set_input_delay {*}$outside -max [expr {0.48 * $clk_period}] $far_inputs
+set_input_delay {*}$outside -max [expr {0.48 * $clk_period + $port_budget_reserve}] $far_inputs
 set_input_delay {*}$outside -min $top_register_min $far_inputs
 
 # the route stage forwards both lanes or neither after comparing the
 # sector table, the walk set and every bank's free count, so valids and
 # moves come late, 60%.
 set decided_inputs [get_ports {lane0_valid lane1_valid move_in_valid move_in_data* move_out_ready}]
-set_input_delay {*}$outside -max [expr {0.60 * $clk_period}] $decided_inputs
+set_input_delay {*}$outside -max [expr {0.60 * $clk_period + $port_budget_reserve}] $decided_inputs
 set_input_delay {*}$outside -min $top_register_min $decided_inputs
 
 # into registers of the south strip, 40%
 set near_outputs [get_ports {rsp_valid rsp_data* walk_read_done move_pending init_done}]
-set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] $near_outputs
+set_output_delay {*}$outside -max [expr {0.40 * $clk_period + $port_budget_reserve}] $near_outputs
 set_output_delay {*}$outside -min 0 $near_outputs
 
 # to the victim queues in the east column, 48%
 set far_outputs [get_ports {vic_req_valid vic_req_data*}]
-set_output_delay {*}$outside -max [expr {0.48 * $clk_period}] $far_outputs
+set_output_delay {*}$outside -max [expr {0.48 * $clk_period + $port_budget_reserve}] $far_outputs
 set_output_delay {*}$outside -min 0 $far_outputs
 
 # free counts and the move-out head feed the route stage's decision in the
 # same cycle, which comes back as the decided inputs above: 64%, so these
 # must leave the bank from registers.
 set decision_outputs [get_ports {lane_free* move_in_free* move_out_valid move_out_data*}]
-set_output_delay {*}$outside -max [expr {0.64 * $clk_period}] $decision_outputs
+set_output_delay {*}$outside -max [expr {0.64 * $clk_period + $port_budget_reserve}] $decision_outputs
 set_output_delay {*}$outside -min 0 $decision_outputs
 
 # scan ports
