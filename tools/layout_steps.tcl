@@ -39,3 +39,31 @@ proc repair_routed {steps setup_margin hold_margin rules} {
 proc write_layout_gds {layer_map cell_layouts empty_cells file} {
   write_gds -tech $layer_map -cells $cell_layouts -allow_empty $empty_cells $file
 }
+
+# the markers that the router's checks find on the routed database, each as
+# {xmin ymin xmax ymax nets} in microns, read from the report that the check
+# writes to file
+proc route_markers {file} {
+  detailed_route -check_only -output_drc $file
+  set markers {}
+  set nets {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets {}
+      foreach source $sources {
+        if {[string match net:* $source]} { lappend nets [string range $source 4 end] }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list $x1 $y1 $x2 $y2 $nets]
+      set nets {}
+    } elseif {[regexp {violation type} $line]} {
+      set nets {}
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(comment|srcs|bbox)} $line]} {
+      close $channel
+      error "route_markers: unread line in $file: $line"
+    }
+  }
+  close $channel
+  return $markers
+}
