@@ -30,6 +30,11 @@ set ::SIGNOFF_MODE shift
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 repair_routed design $setup_margin $hold_margin $platform/rcx_patterns.rules
+
+# markers that the routed repairs left: three rounds, cells moved out of
+# 0.6 um round each marker
+source flow/route_mend.tcl
+mend_route $results eco 3 0.6
 check_routed_wires
 check_antennas -report_file $results/antenna_eco.rpt
 

@@ -33,6 +33,11 @@ check_routed_wires
 unset_dont_use $hold_cells
 repair_routed hold 0 $hold_margin $platform/rcx_patterns.rules
 set_dont_use $hold_cells
+
+# markers that the routes left: three rounds, cells moved out of 0.6 um
+# round each marker
+source flow/route_mend.tcl
+mend_route $results route 3 0.6
 check_routed_wires
 check_antennas -report_file $results/antenna.rpt
 
