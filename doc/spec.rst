@@ -630,6 +630,8 @@ The bank's port budgets follow from the top floorplan. A register and 160 um of 
 
 Scan ports take 500 ps in func and 2 ns in shift. The issue loop keeps at least 80 ps of setup slack at SS for the ECO to spend.
 
+The bank's repair aims 20 ps above every setup check, 80 ps more on the issue loop's registers, and 80 ps more on every path through a data port. The port reserve exists in repair alone, as budgets that grow by it, and is no constraint of sign-off. The top's paths through the bank pins spend the slack that the bank leaves on its side of the pin, since the bank's timing views give the top the bank's own delay. With 20 ps on the port paths, the bank's worst input path kept 64.6 ps (``lane0_valid``, against 119.8 ps in release 1.0.1), and the top built on those views missed the global-route estimate by 391.6 ps at ``u_bank0/lane0_valid``.
+
 Every data input of a bank is driven from a register of the top, through logic or wire alone, so its minimum input delay is that register's clock-to-output at FF over the shortest route. The fastest flop of the kit, ``SDFHx1`` in SLVT, takes 22.9 ps from clock to ``QN`` at the least slew and load, and 21.8 ps under the 0.95 early derate, so the data inputs take a minimum of 20 ps in both modes. ``scan_in`` comes straight from the top's scan ports and keeps a minimum of 0. Skew between the top's registers and a bank's is not part of this figure. The flat FF hold check of both modes (``make check-timing-flat``) covers it on the final layouts.
 
 Scan and clock gating
