@@ -761,6 +761,12 @@ class Lookup:
                 continue
             self.by_key[key].append(net)
             self.by_value[model.value[net]].append(net)
+        # a port's own net is taken last: the layout keeps it between the
+        # port and its buffer alone (dont_touch), and the buffer's output
+        # carries the same signal
+        for table in (self.by_key, self.by_value):
+            for nets in table.values():
+                nets.sort(key=lambda net: netlist.driver[net][0] == "port")
 
     def find(self, pnet, negated=False):
         value, key = self.patched.lookup(pnet)
