@@ -49,18 +49,18 @@ ksf_bank,bench_max_outstanding_port0,26
 ksf_bank,bench_max_outstanding_port1,23
 ksf_bank,bench_victim_hit_cycles,12
 ksf_bank,bench_victim_port_busy_pct,71.7
-ksf_bank,cell_area_um2,3487.59
+ksf_bank,cell_area_um2,3511.42
 ksf_bank,core_area_um2,11110.6
 ksf_bank,die_area_um2,11156.7
 ksf_bank,excepted_endpoints,0
 ksf_bank,exceptions,2
-ksf_bank,hold_slack_ns,0.012687
+ksf_bank,hold_slack_ns,0.015261
 ksf_bank,period_ns,1.25
-ksf_bank,power_mw,27.5667
-ksf_bank,setup_slack_ns,0.060878
+ksf_bank,power_mw,27.5766
+ksf_bank,setup_slack_ns,0.07519
 ksf_bank,synth_cells,16175
 ksf_bank,timed_endpoints,23776
-ksf_bank,wire_length_um,170321
+ksf_bank,wire_length_um,170530
 ksf_bank-eco,bench_back_invalidations_per_cycle,0.725
 ksf_bank-eco,bench_bank_hit_cycles,8
 ksf_bank-eco,bench_cycles,40029
@@ -69,15 +69,15 @@ ksf_bank-eco,bench_max_outstanding_port0,26
 ksf_bank-eco,bench_max_outstanding_port1,23
 ksf_bank-eco,bench_victim_hit_cycles,12
 ksf_bank-eco,bench_victim_port_busy_pct,73.5
-ksf_bank-eco,cell_area_um2,3506.4
+ksf_bank-eco,cell_area_um2,3530.42
 ksf_bank-eco,core_area_um2,11110.6
 ksf_bank-eco,die_area_um2,11156.7
 ksf_bank-eco,excepted_endpoints,0
 ksf_bank-eco,exceptions,2
-ksf_bank-eco,hold_slack_ns,0.012503
+ksf_bank-eco,hold_slack_ns,0.015261
 ksf_bank-eco,period_ns,1.25
-ksf_bank-eco,power_mw,27.6739
-ksf_bank-eco,setup_slack_ns,0.043561
+ksf_bank-eco,power_mw,27.6841
+ksf_bank-eco,setup_slack_ns,0.03425
 ksf_bank-eco,synth_cells,16317
 ksf_bank-eco,timed_endpoints,23796
-ksf_bank-eco,wire_length_um,174561
+ksf_bank-eco,wire_length_um,174747
