@@ -6,6 +6,18 @@ import sys
 ROW = re.compile(r"^(\S+(?: \S+)*?)\s{2,}([\d,]+)\s+([\d.]+)\s+([\d,]+)\s+([\d.]+)$")
 
 
+# each goal's key in the pending list: the level and, where sign-off has the
+# figure, sign-off's name for it
+KEYS = {
+    "bank_cells": "ksf_bank:goals:placed_cells",
+    "top_cells": "kestrel_sf:goals:placed_cells",
+    "slice_cells": "kestrel_sf:goals:slice_cells",
+    "bank_hold_buffers": "ksf_bank:goals:hold_buffers",
+    "top_hold_buffers": "kestrel_sf:goals:hold_buffers",
+    "top_repeaters": "kestrel_sf:goals:top_repeaters",
+}
+
+
 def read_classes(path):
     placed = {}
     with open(path) as report:
@@ -44,7 +56,7 @@ def main():
     parser.add_argument("top_def")
     parser.add_argument("--block", default="ksf_bank")
     parser.add_argument("--goal", action="append", default=[], metavar="NAME=MAX", required=True)
-    parser.add_argument("--pending", help="pending list; a goal listed there as LEVEL:goals:NAME is reported open")
+    parser.add_argument("--pending", help="pending list; a goal listed there under its key (KEYS) is reported open")
     args = parser.parse_args()
 
     listed = set()
@@ -53,7 +65,7 @@ def main():
             for line in pending:
                 words = line.split()
                 if words and words[0].count(":") == 2 and words[0].split(":")[1] == "goals":
-                    listed.add(words[0].split(":")[2])
+                    listed.add(words[0])
 
     bank = read_classes(args.bank_classes)
     top = read_classes(args.top_classes)
@@ -72,12 +84,12 @@ def main():
     print(f"{'goal':<18} {'figure':>8} {'max':>8}")
     for goal in args.goal:
         name, _, bound = goal.partition("=")
-        if name not in figures or not bound:
+        if name not in figures or name not in KEYS or not bound:
             sys.exit(f"FAIL cell goals: unknown goal '{goal}'")
         value = figures[name]
         print(f"{name:<18} {value:>8,} {int(bound):>8,}")
         if value > int(bound):
-            target = open_goals if name in listed else failures
+            target = open_goals if KEYS[name] in listed else failures
             target.append(f"{name} {value:,} over {int(bound):,}")
     print(f"slice: {top['own cells']:,} + {copies} x {bank['own cells']:,}")
     if open_goals:
