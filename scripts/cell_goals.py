@@ -6,15 +6,17 @@ import sys
 ROW = re.compile(r"^(\S+(?: \S+)*?)\s{2,}([\d,]+)\s+([\d.]+)\s+([\d,]+)\s+([\d.]+)$")
 
 
-# each goal's key in the pending list: the level and, where sign-off has the
-# figure, sign-off's name for it
+# each goal's key in the pending list: sign-off's own where sign-off judges
+# the figure as a goal (placed_cells of each level), and the project's own
+# (cell-goals:NAME) for the figures that only this check judges, since
+# sign-off refuses a row of its own keys under which nothing of its fails
 KEYS = {
     "bank_cells": "ksf_bank:goals:placed_cells",
     "top_cells": "kestrel_sf:goals:placed_cells",
-    "slice_cells": "kestrel_sf:goals:slice_cells",
-    "bank_hold_buffers": "ksf_bank:goals:hold_buffers",
-    "top_hold_buffers": "kestrel_sf:goals:hold_buffers",
-    "top_repeaters": "kestrel_sf:goals:top_repeaters",
+    "slice_cells": "cell-goals:slice_cells",
+    "bank_hold_buffers": "cell-goals:bank_hold_buffers",
+    "top_hold_buffers": "cell-goals:top_hold_buffers",
+    "top_repeaters": "cell-goals:top_repeaters",
 }
 
 
