@@ -7,19 +7,20 @@ kestrel_sf,bench_max_outstanding_port0,26
 kestrel_sf,bench_max_outstanding_port1,23
 kestrel_sf,bench_victim_hit_cycles,12
 kestrel_sf,bench_victim_port_busy_pct,71.7
-kestrel_sf,cell_area_um2,5540.4
+kestrel_sf,cell_area_um2,5457.85
 kestrel_sf,core_area_um2,28726.2
 kestrel_sf,die_area_um2,66185.3
 kestrel_sf,excepted_endpoints,4406
 kestrel_sf,exceptions,12
-kestrel_sf,hold_slack_ns,0.013802
+kestrel_sf,hold_slack_ns,0.014175
 kestrel_sf,max_delays_ns,11.25
 kestrel_sf,period_ns,1.25
-kestrel_sf,power_mw,156.926
-kestrel_sf,setup_slack_ns,0.014849
+kestrel_sf,power_mw,142.69
+kestrel_sf,setup_slack_ns,0.018572
+kestrel_sf,slice_logic_power_mw,64.6902
 kestrel_sf,synth_cells,24903
 kestrel_sf,timed_endpoints,30286
-kestrel_sf,wire_length_um,543348
+kestrel_sf,wire_length_um,524168
 kestrel_sf-eco,bench_back_invalidations_per_cycle,0.725
 kestrel_sf-eco,bench_bank_hit_cycles,8
 kestrel_sf-eco,bench_cycles,40029
@@ -28,19 +29,19 @@ kestrel_sf-eco,bench_max_outstanding_port0,26
 kestrel_sf-eco,bench_max_outstanding_port1,23
 kestrel_sf-eco,bench_victim_hit_cycles,12
 kestrel_sf-eco,bench_victim_port_busy_pct,73.5
-kestrel_sf-eco,cell_area_um2,5540.4
+kestrel_sf-eco,cell_area_um2,5457.85
 kestrel_sf-eco,core_area_um2,28726.2
 kestrel_sf-eco,die_area_um2,66185.3
 kestrel_sf-eco,excepted_endpoints,4406
 kestrel_sf-eco,exceptions,12
-kestrel_sf-eco,hold_slack_ns,0.013802
+kestrel_sf-eco,hold_slack_ns,0.014175
 kestrel_sf-eco,max_delays_ns,11.25
 kestrel_sf-eco,period_ns,1.25
-kestrel_sf-eco,power_mw,156.958
-kestrel_sf-eco,setup_slack_ns,0.014789
+kestrel_sf-eco,power_mw,143.041
+kestrel_sf-eco,setup_slack_ns,0.005634
 kestrel_sf-eco,synth_cells,24903
 kestrel_sf-eco,timed_endpoints,30286
-kestrel_sf-eco,wire_length_um,543348
+kestrel_sf-eco,wire_length_um,524168
 ksf_bank,bench_back_invalidations_per_cycle,0.714
 ksf_bank,bench_bank_hit_cycles,8
 ksf_bank,bench_cycles,43229
