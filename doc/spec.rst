@@ -26,7 +26,7 @@ Levels
 
 The cell figures are those of the first synthesis with the replay queue at its largest accepted depth, which comes nearest the plan's 22,000 cells per bank. The top exceeds its first estimate of 15,000 by the sector table (about 5,000 cells, compared with both route entries every cycle) and the 64 response slots (about 4,900). The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
 
-The layout adds repair and tree cells to each level. The planned placed size, from the final layouts of the area recovery (``make cell-classes``: the bank's final layout and the top's best one, T1 of the top's recovery record), is:
+The layout adds repair and tree cells to each level. The placed size, from the final layouts of release 1.1's clean build (``make cell-classes``), is:
 
 .. list-table:: Placed cells
    :header-rows: 1
@@ -35,8 +35,8 @@ The layout adds repair and tree cells to each level. The planned placed size, fr
      - ``ksf_bank``
      - ``kestrel_sf`` (own)
    * - synthesized logic, registers and clock gates
-     - 15,946
-     - 24,231
+     - 15,939
+     - 23,993
    * - clock tree
      - 488
      - 674
@@ -44,22 +44,22 @@ The layout adds repair and tree cells to each level. The planned placed size, fr
      - 367
      - 389
    * - setup repair
-     - 627
-     - 3,946
+     - 668
+     - 7,059
    * - hold buffers (scan inputs, register inputs, the replacement SRAM's write data)
-     - 253
-     - 1,445
+     - 522
+     - 1,773
    * - repeaters (slew buffers; at the top the south strip's east-west nets)
-     - 445
-     - 1,969
+     - 444
+     - 1,135
    * - ties
      - 61
      - 52
    * - total
-     - 18,187
-     - 32,706
+     - 18,489
+     - 35,075
 
-The slice places about 105,500 cells of its own, taps, endcaps, fill and decap apart.
+The slice places 109,031 cells of its own, taps, endcaps, fill and decap apart. The top's setup repair holds 3,163 buffers that its repair on the global routes adds in the south strip. The best top of the recovery (T1, on bank views that no commit makes) placed 32,706 cells of its own with 3,946 of setup repair.
 
 .. list-table:: Top units
    :header-rows: 1
@@ -588,6 +588,8 @@ Floorplan
 The top is a rectangle of 425.57 x 155.52 um: a west margin of 2.16 um, four bank pitches (the bank width and an 8 um channel, rounded to 0.432 um so that every bank's clock pin lands on an M5 track) and an east column of 48.4 um. It is 1.35 um of north margin, the bank's 130.68 um and a south strip of 23.49 um high. The four banks stand in a row along the north edge (``u_bank0`` in the west) with channels of 8 um. A strip about 20 um high along the south edge holds the request ports, the route stage and the response merge, facing the fabric pins. An east column about 45 um wide holds the two victim banks and the back-invalidation queue beside the link pins. The APB registers and the scan ports sit at the west end of the strip.
 
 A bank is a rectangle of 85.37 x 130.68 um at 54% starting utilization, where utilization is the standard-cell area of the netlist entering floorplan plus the macro area, over the core area. Its core is 482 rows (130.14 um) high, the fewest that hold the east column of two tag SRAMs and the replacement SRAM (126.24 um) below the north edge, and a strip of 0.54 um below the core keeps the bottom rail's vias clear of the pins. The core width was set at RTL freeze from the synthesized cell area plus 3,160 um2 of SRAM, over 0.54 and the core height, to 1,581 sites (85.37 um). It is a constant of the flow now, and the floorplan stage reports the starting utilization of the netlist against it (54.0%). Macro halos are 2 um, and row pieces under 14 um are dropped. Its five SRAMs stand in two columns along the west and east edges with their pin edges facing a central spine, the west column mirrored. Placement is timing-driven, with no region for any unit. It puts the issue registers (SRAM address and enable, slot and in-flight registers) in the spine at about (44, 45) um, between the two lower tag SRAMs and the replacement SRAM, and the input and replay queues between them and the south pins. The ECO of revision B added its 159 cells and five flops beside them, on two existing clock leaves, in chains of 711 to 714 flops. The bank's signal pins lie on its south edge (M3 and M5), with its clock pin at the centre of that edge. They form four groups, west to east: test, reset and the lanes; moves and walk; responses; victim traffic. The top's west and east pins are on M4, since M6 pins there would meet the supply straps. The victim SRAMs face each other across the east column, turned so that their clock pins sit beside rows.
+
+The south strip carries every east-west net between the banks, the route stage and the east column, on M2, M4 and M6 alone, since the banks take M1 to M6 over their outlines. Its tightest cross-section lies under the east end of ``u_bank2``, near x 270 um, where the route stage's mask logic meets the nets of banks 0 to 2. There the columns of the M5 strap pairs, whose via stacks reach each rail pair of the strip, take M3 and M4 tracks as well, and the router's last markers stand in them. The route and ECO stages end with a mend that moves the cells within 0.6 um of each marker out of the way and routes their nets again, up to three rounds, and stops the stage if markers remain.
 
 Clock tree
 ----------
