@@ -66,7 +66,7 @@ def main():
         with open(args.pending) as pending:
             for line in pending:
                 words = line.split()
-                if words and words[0].count(":") == 2 and words[0].split(":")[1] == "goals":
+                if words:
                     listed.add(words[0])
 
     bank = read_classes(args.bank_classes)
