@@ -226,3 +226,43 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - top 26 shorts
      - bank 3,488
      - ``r17_release_1_1_attempt.rst``
+   * - bank with the port reserve
+     - ``ksf_bank``
+     - routed, filled
+     - +56.1 (flow), +75.2 at sign-off
+     - 0
+     - +15.5 (flow), +15.3 at sign-off
+     - 0
+     - 0
+     - 3,511
+     - ``r18_release_1_1_second_run.rst``
+   * - top on it, clean clone of 3c03af7 (stopped)
+     - ``kestrel_sf``
+     - detailed route
+     - -110.5 at global route
+     - -3,589.3 at global route
+     - +15.1
+     - up to 139% near (269.0, 21.7) um
+     - 25 markers in the strap column
+     -
+     - ``r18_release_1_1_second_run.rst``
+   * - top, global-route repair without buffering rows (two tries, stopped)
+     - ``kestrel_sf``
+     - global route, detailed route
+     - -114.0 at global route
+     - -4,059.9 at global route
+     - +15.2
+     -
+     - 23 markers in the strap column
+     -
+     - ``r18_release_1_1_second_run.rst``
+   * - release 1.1, clean build with the mend stage
+     - both
+     - sign-off
+     - bank +75.2, top +18.6
+     - 0
+     - bank +15.3, top +14.2
+     - up to 139% near (269.0, 21.7) um
+     - 0 after three mend rounds
+     - bank 3,511, top 5,458
+     - ``r18_release_1_1_second_run.rst``

@@ -8,7 +8,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-**Release 1.0.1** is commit cd08bc1 (release 1.0 was c84d096). Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of cd08bc1 with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (179 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. Release 1.0.1 changes only the bench (a case for the victim-request queue's issue limit and shorter waits) and the specification's text, so the layouts, netlists and timing are those of release 1.0. The table's figures come from the 1.0.1 run (`runs/r13_release_1_0_1.rst`), and `runs/signoff.csv` holds the record that the record check compares with; it passed in all four without a new record. `signoff/pending` was empty at release 1.0.1 and now lists the two unmet goals of release 1.1 (below).
+**Release 1.0.1** is commit cd08bc1 (release 1.0 was c84d096). Both revisions are **signed off at both levels** under the release bars from a clean checkout: `make signoff THREADS=8 SIGNOFF_FLAGS=--release` in a fresh clone of cd08bc1 with an empty `build/` rebuilt both revisions at both levels to GDS and views and gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30, 164 cells added, none moved), `kestrel_sf` (30) and `kestrel_sf-eco` (31, its netlist equal to revision A's), each report marked as a release run with no check left out. `make checks` and `make checks-eco` passed in the same run (179 minutes in all, exit status 0), and `make handoff` then filled the four hand-off folders from the release reports. Release 1.0.1 changes only the bench (a case for the victim-request queue's issue limit and shorter waits) and the specification's text, so the layouts, netlists and timing are those of release 1.0. The table's figures come from the 1.0.1 run (`runs/r13_release_1_0_1.rst`), and the record check passed in all four without a new record; `runs/signoff.csv` now holds the figures of release 1.1's clean build (below). `signoff/pending` was empty at release 1.0.1 and now lists the three unmet goals of release 1.1 (below).
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -39,31 +39,41 @@ The table above is that of release 1.0.1. The main branch has moved on to the ar
 
 Open:
 
-- Release 1.1, the area and power recovery, is in progress on the main branch (below). Its top does not yet route clean from a clean checkout, and the top's cell and repeater goals are unmet.
+- Release 1.1, the area and power recovery, is not marked (below): its clean build routes and passes sign-off but for the top's own placed cells, and the slice's cells and the top's repeaters also miss their goals.
 - Mutant 17 of the bank's draw (the victim-request queue's room flag held at 1) survives in both revisions. Mutant 27 (the flag computed one request early) is now caught by `victim_queue_room`. By the bound in the specification's Buffers paragraph, traffic from the ports cannot overflow the queue without the flag: the bench's deepest queue after reset is 5 with the flag held and 4 without (`make victim-queue-depth`). This rests on an argument from the RTL and a measurement, not a proof.
 - Survivors 0, 9 and 108 (109 in revision B) of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
 - The bench's twelve runs took 26.6 to 32.4 s together in the four configurations of the 1.0.1 run, under the load of the other sign-off, against a target of 30 s (30.2 s for `kestrel_sf` and 32.4 s for `ksf_bank-eco` are over it). The cuts removed 23 us of simulated time from revision A's 510 us and 40 us from revision B's 560 us. The rest is set by the design's reset, clear, handshake and walk times.
 - The port traces of the frozen RTL differ from those of the first verified RTL in 4 of the 12 runs, since the frozen RTL decides a mask commit one cycle later (`runs/r09_traces.rst`).
 
-## Release 1.1, in progress
+## Release 1.1, not marked
 
-Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r17_release_1_1_attempt.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers, and the bank's timing-driven placement keeps no buffers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
+Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r18_release_1_1_second_run.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers and on every path through its data ports, the bank's timing-driven placement keeps no buffers, and the route and ECO stages end with a mend of the router's last markers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
 
-Release 1.1 is not marked. Its first run from a clean checkout (commit 0d906c6, `runs/r17_release_1_1_attempt.rst`) built both banks, but the top's routed layout had 26 shorts in the south strip's crowded band, and extraction refused it. In that clone `signoff run signoff/ksf_bank.toml --record`, without the release bars, gave SIGNOFF PASS (28 checks): setup +60.9 ps at SS, hold +12.7 ps at FF, static drop 0.33%, 27.57 mW, coverage 99.6% of lines and 99.5% of branches, and 28 of 30 mutants and 19 of 20 control mutants caught. Revision B, made by the ECO script on that base (168 cells added, none moved), gave SIGNOFF PASS for `ksf_bank-eco` (29 checks) in the same way: +43.6 ps and +12.5 ps, 27.67 mW, 28 of 30 and 19 of 20 mutants. `make check-issue-loop` read 115.1 ps against the 80 ps reserve in revision A and 25.0 ps in one cycle in revision B. `runs/signoff.csv` holds both banks' new figures. Each figure below names the layout that it comes from.
+Release 1.1 is not marked, because the top's own placed cells miss their goal and sign-off's release bars refuse an open item. The clean build of commit b0b0a33 (`runs/r18_release_1_1_second_run.rst`) routed both levels of both revisions clean from a fresh clone with an empty `build/`; its make was stopped once by mistake in the top's route stage and started again, and the record is written by `--record` runs in the working tree on the same layouts. In that clone, `signoff run --release` gave SIGNOFF PASS for `ksf_bank` (29 checks) and `ksf_bank-eco` (30), with the record compared. The tops' record runs gave SIGNOFF PASS for `kestrel_sf-eco` (30 checks) and, for `kestrel_sf`, 28 checks passed with `goals` failing on the top's placed cells (open) and a pending row that sign-off refuses (since moved to the project's own keys). `make checks` and `make checks-eco` ran in the clone (below). The figures in this section come from that build, at commits b0b0a33 (layouts) to 16c9639 (record).
 
-| goal | 1.0.1 | 1.1 goal | measured | layout |
-|---|---|---|---|---|
-| bank placed cells | 20,432 | 18,800 | 18,187 | bank run 9 (`runs/r15_bank_recovery.rst`), byte-equal in the clean run |
-| top placed cells of its own | 35,196 | 31,500 | 32,706 (open) | top T1 (`runs/r16_top_recovery.rst`); 34,333 in the clean run |
-| slice placed cells | 116,924 | 107,000 | 105,454 (32,706 + 4 x 18,187) | T1 and bank run 9; 107,081 with the clean run's top |
-| hold buffers, bank and top | 2,421, 3,980 | 1,000, 1,800 | 253, 1,445 | bank run 9, T1 |
-| repeaters at the top | 2,046 | 1,000 | 1,969 (open) | T1; 1,149 in the clean run |
-| bank power at the workload | 31.12 mW | 30.40 mW | 27.57 mW | the clean run's bank, sign-off |
-| slice power, top with banks | 156.93 mW | 153.0 mW, logic 5% lower | not measured | |
+| figure | 1.0.1 | 1.1 goal or limit | clean build of 1.1 |
+|---|---|---|---|
+| bank placed cells | 20,432 | 18,800 | 18,489 |
+| top placed cells of its own | 35,196 | 31,500 | 35,075 (open) |
+| slice placed cells | 116,924 | 107,000 | 109,031 = 35,075 + 4 x 18,489 (open) |
+| hold buffers, bank and top | 2,421, 3,980 | 1,000, 1,800 | 522, 1,773 |
+| repeaters at the top | 2,046 | 1,000 | 1,135 (open) |
+| bank power at the workload | 31.12 mW | 30.40 mW | 27.58 mW (27.68 mW in B) |
+| slice power, top with banks | 156.93 mW | 153.0 mW, logic 5% lower (74.98 mW) | 142.69 mW, logic 64.69 mW (143.04 mW in B) |
+| setup slack at SS, A and B, bank | +124.5, +42.7 ps | 0 | +75.2, +34.3 ps |
+| setup slack at SS, A and B, top | +14.8, +14.8 ps | 0 | +18.6, +5.6 ps |
+| hold slack at FF, bank and top | +9.2, +13.8 ps | 0 | +15.3, +14.2 ps |
+| static drop, bank and top | 0.55%, 1.06% | 1%, 2% | 0.33%, 1.06% |
+| flat func SS setup, FF hold; shift FF hold | +27.4, +4.9 ps | 0 | +24.6, +15.4 ps; +10.7 ps |
+| insertion delay, skew (flat, SS) | 453 ps, 53.8 ps | 595 ps, 100 ps | 461.8 ps, 72.6 ps |
+| issue loop, A at SS; B in one cycle | 124.1 ps, 24.5 ps | 80 ps reserve; one cycle | 180.0 ps; see `make checks-eco` |
+| SLVT share, bank and top | 3.4%, 5.5% | 35% | 4.3%, 6.5% |
+| mutants caught, bank and top | 27 and 19, 30 and 20 | 26 of 30, 14 of 20 | 28 and 19, 30 and 20 |
+| ECO cells added, moved | 164, 0 | 300 | 179 added, 10 removed, 0 moved |
 
-The top's own cells and repeaters are listed in `signoff/pending` with their causes. The south strip's east-west tracks limit both. Moving the route stage next to the banks by a region made the strip unroutable in every box tried, and so did timing-driven placement without its buffers.
+The top's own cells, the slice's cells and the top's repeaters are listed in `signoff/pending` with their causes. The top's repair on the global routes adds 3,163 buffers in the south strip, on the paths from the route stage in the east column to the banks' decided inputs; the repair's options that drop buffering (two tries) still kept its buffering rows, and regions that moved the route stage next to the banks made the strip unroutable. T1 (`runs/r16_top_recovery.rst`) placed 32,706 cells on bank views that no commit makes.
 
-A sign-off run refuses `--release` and `--record` together, so a release with moved figures takes `make signoff SIGNOFF_FLAGS=--record` first and then the run with `--release`.
+A sign-off run refuses `--release` and `--record` together, so a release with moved figures takes a `--record` run first and then the run with `--release`.
 
 ## Building
 
