@@ -61,11 +61,11 @@ $(eval $(call input_hash,$(1),cts,$(BUILD)/$(1)/place.odb $$(settings_$(1)) flow
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sha
 	$$(call layout,$(1),flow/cts.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/cts.log 2>&1
 
-$(eval $(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb $$(settings_$(1)) flow/route.tcl))
+$(eval $(call input_hash,$(1),route,$(BUILD)/$(1)/cts.odb $$(settings_$(1)) flow/route.tcl flow/route_mend.tcl))
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sha
 	$$(call layout,$(1),flow/route.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/route.log 2>&1
 
-$(eval $(call input_hash,$(1),eco,$(BUILD)/$(1)/route.odb $$(settings_$(1)) flow/eco.tcl))
+$(eval $(call input_hash,$(1),eco,$(BUILD)/$(1)/route.odb $$(settings_$(1)) flow/eco.tcl flow/route_mend.tcl))
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sha
 	$$(call layout,$(1),flow/eco.tcl,$(HOLD_CORNERS)) > $(BUILD)/$(1)/eco.log 2>&1
 

@@ -55,8 +55,8 @@ proc mend_route {results name rounds reach} {
       }
     }
     set rerouted 0
-    foreach name [lsort -unique $nets] {
-      set net [$block findNet $name]
+    foreach net_name [lsort -unique $nets] {
+      set net [$block findNet $net_name]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {

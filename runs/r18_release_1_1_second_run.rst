@@ -198,3 +198,8 @@ Sign-off refuses a row under its own keys that names a figure it does not judge,
 The slice's power at the workload is 142.69 mW against 156.93 mW in release 1.0.1; less the specification's 78 mW for the SRAMs, the logic takes 64.69 mW against 78.93 mW (18% lower, the goal was 5%). By group at the top: macros 133.47 mW (the banks' views and the top's SRAMs), combinational 4.75 mW, sequential 2.80 mW, clock 1.67 mW.
 
 ``make checks`` in the clone passed every check but ``check-cell-goals``, which failed on the slice's cells and the top's repeaters while the pending list still named them under sign-off's keys; with the keys mended, ``make check-cell-goals`` reported ``PASS cell goals but the listed ones`` (top cells 35,075, slice 109,031, repeaters 1,135 open). The flat check read func SS setup +24.6 ps, FF hold +15.4 ps, shift FF hold +10.7 ps, insertion delay at most 461.8 ps and skew 72.6 ps. ``make check-issue-loop`` read 180.0 ps against the 80 ps reserve (``cmp_target_way[1]`` to ``sram_wrepl[31]``). SLVT shares are 4.3% and 6.5%.
+
+Found after the build
+---------------------
+
+The mend's loop over nets reused the name of its stage, so the report files of the second and later rounds were named after a net (``net9968_markers_2.rpt``); the markers and moves were as logged. The route and ECO stages did not list ``flow/route_mend.tcl`` among their inputs, so a change to it alone would not have run them again. Both are mended after the build; neither changes a layout, but the route and ECO stages of both levels run again once.
