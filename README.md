@@ -4,7 +4,7 @@ Kestrel-SF is the hashed snoop-filter slice of a server processor's I/O die, bui
 
 ![kestrel_sf, routed](doc/images/kestrel_sf.png)
 
-The top, routed: four banks along the north edge, the ports, route stage and response merge in the south strip, and the victim banks and back-invalidation queue in the east column. The picture is made by `make pictures` from the final layout.
+The top, routed: four banks along the north edge, the ports, route stage and response merge in the south strip, and the victim banks and back-invalidation queue in the east column. The picture is made by `make pictures` from the final layout of release 1.1's clean build (commit b0b0a33).
 
 ## Status
 
