@@ -39,7 +39,7 @@ The table above is that of release 1.0.1. The main branch has moved on to the ar
 
 Open:
 
-- Release 1.1, the area and power recovery, is not marked (below): its clean build routes and passes sign-off but for the top's own placed cells, and the slice's cells and the top's repeaters also miss their goals.
+- Release 1.1, the area and power recovery, is not marked (below): its clean build routes and passes sign-off but for the top's own placed cells, the slice's cells and the top's repeaters also miss their goals, and revision B's flat setup misses by 1.45 ps.
 - Mutant 17 of the bank's draw (the victim-request queue's room flag held at 1) survives in both revisions. Mutant 27 (the flag computed one request early) is now caught by `victim_queue_room`. By the bound in the specification's Buffers paragraph, traffic from the ports cannot overflow the queue without the flag: the bench's deepest queue after reset is 5 with the flag held and 4 without (`make victim-queue-depth`). This rests on an argument from the RTL and a measurement, not a proof.
 - Survivors 0, 9 and 108 (109 in revision B) of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
 - The bench's twelve runs took 26.6 to 32.4 s together in the four configurations of the 1.0.1 run, under the load of the other sign-off, against a target of 30 s (30.2 s for `kestrel_sf` and 32.4 s for `ksf_bank-eco` are over it). The cuts removed 23 us of simulated time from revision A's 510 us and 40 us from revision B's 560 us. The rest is set by the design's reset, clear, handshake and walk times.
@@ -49,7 +49,7 @@ Open:
 
 Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r18_release_1_1_second_run.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers and on every path through its data ports, the bank's timing-driven placement keeps no buffers, and the route and ECO stages end with a mend of the router's last markers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
 
-Release 1.1 is not marked, because the top's own placed cells miss their goal and sign-off's release bars refuse an open item. The clean build of commit b0b0a33 (`runs/r18_release_1_1_second_run.rst`) routed both levels of both revisions clean from a fresh clone with an empty `build/`; its make was stopped once by mistake in the top's route stage and started again, and the record is written by `--record` runs in the working tree on the same layouts. In that clone, `signoff run --release` gave SIGNOFF PASS for `ksf_bank` (29 checks) and `ksf_bank-eco` (30), with the record compared. The tops' record runs gave SIGNOFF PASS for `kestrel_sf-eco` (30 checks) and, for `kestrel_sf`, 28 checks passed with `goals` failing on the top's placed cells (open) and a pending row that sign-off refuses (since moved to the project's own keys). `make checks` and `make checks-eco` ran in the clone (below). The figures in this section come from that build, at commits b0b0a33 (layouts) to 16c9639 (record).
+Release 1.1 is not marked, because the top's own placed cells miss their goal and sign-off's release bars refuse an open item, and revision B's flat func SS setup reads -1.45 ps (`make checks-eco`): the top's path from the victim bank to `u_bank0`'s `vic_rsp_valid` runs over its budget and closed on the bank's slack behind the pin, which revision B's ECO lowers by 35.5 ps (`runs/r18_release_1_1_second_run.rst`). The clean build of commit b0b0a33 (`runs/r18_release_1_1_second_run.rst`) routed both levels of both revisions clean from a fresh clone with an empty `build/`; its make was stopped once by mistake in the top's route stage and started again, and the record is written by `--record` runs in the working tree on the same layouts. In that clone, `signoff run --release` gave SIGNOFF PASS for `ksf_bank` (29 checks) and `ksf_bank-eco` (30), with the record compared. The tops' record runs gave SIGNOFF PASS for `kestrel_sf-eco` (30 checks) and, for `kestrel_sf`, 28 checks passed with `goals` failing on the top's placed cells (open) and a pending row that sign-off refuses (since moved to the project's own keys). `make checks` and `make checks-eco` ran in the clone (below). The figures in this section come from that build, at commits b0b0a33 (layouts) to 16c9639 (record).
 
 | figure | 1.0.1 | 1.1 goal or limit | clean build of 1.1 |
 |---|---|---|---|
@@ -64,9 +64,9 @@ Release 1.1 is not marked, because the top's own placed cells miss their goal an
 | setup slack at SS, A and B, top | +14.8, +14.8 ps | 0 | +18.6, +5.6 ps |
 | hold slack at FF, bank and top | +9.2, +13.8 ps | 0 | +15.3, +14.2 ps |
 | static drop, bank and top | 0.55%, 1.06% | 1%, 2% | 0.33%, 1.06% |
-| flat func SS setup, FF hold; shift FF hold | +27.4, +4.9 ps | 0 | +24.6, +15.4 ps; +10.7 ps |
+| flat func SS setup, FF hold; shift FF hold | +27.4, +4.9 ps (B +24.5, +5.0 ps) | 0 | +24.6, +15.4 ps; +10.7 ps (B -1.45 ps setup, open) |
 | insertion delay, skew (flat, SS) | 453 ps, 53.8 ps | 595 ps, 100 ps | 461.8 ps, 72.6 ps |
-| issue loop, A at SS; B in one cycle | 124.1 ps, 24.5 ps | 80 ps reserve; one cycle | 180.0 ps; see `make checks-eco` |
+| issue loop, A at SS; B in one cycle | 124.1 ps, 24.5 ps | 80 ps reserve; one cycle | 180.0 ps, 15.0 ps |
 | SLVT share, bank and top | 3.4%, 5.5% | 35% | 4.3%, 6.5% |
 | mutants caught, bank and top | 27 and 19, 30 and 20 | 26 of 30, 14 of 20 | 28 and 19, 30 and 20 |
 | ECO cells added, moved | 164, 0 | 300 | 179 added, 10 removed, 0 moved |
