@@ -209,7 +209,7 @@ The slice's power at the workload is 142.69 mW against 156.93 mW in release 1.0.
     1540.47 ^ u_bank0/rsp_data[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
       -1.45   slack (VIOLATED)
 
-The top's part of this path, from the victim bank in the east column to ``u_bank0``'s ``vic_rsp_valid`` 350 um away, takes about 690 ps of the clock's edge at the victim bank against the pin's 600 ps budget, and it closed on the slack that the bank leaves behind the pin. Revision B's ECO puts its forwarding on the ``vic_rsp_*`` paths, and its bank keeps 127.8 ps on ``vic_rsp_valid`` against 163.3 ps in revision A (``vic_rsp_data`` 102.7 against 111.4 ps); the top is revision A's layout and cannot follow. The ECO's repair would have to keep each port path at revision A's slack; that, and the ECO sign-offs after it, were not run. The rest of ``make checks-eco`` is below.
+The top's part of this path, from the victim bank in the east column to ``u_bank0``'s ``vic_rsp_valid`` 350 um away, reaches the pin about 770 ps after the clock edge at the bank's registers (349.6 ps), against the pin's budget of 600 ps, and it closed on the slack that the bank leaves behind the pin. Revision B's ECO puts its forwarding on the ``vic_rsp_*`` paths, and its bank keeps 127.8 ps on ``vic_rsp_valid`` against 163.3 ps in revision A (``vic_rsp_data`` 102.7 against 111.4 ps); the top is revision A's layout and cannot follow. The ECO's repair would have to keep each port path at revision A's slack; that, and the ECO sign-offs after it, were not run. The rest of ``make checks-eco`` is below.
 
 ``make checks`` in the clone passed every check but ``check-cell-goals``, which failed on the slice's cells and the top's repeaters while the pending list still named them under sign-off's keys; with the keys mended, ``make check-cell-goals`` reported ``PASS cell goals but the listed ones`` (top cells 35,075, slice 109,031, repeaters 1,135 open). The flat check read func SS setup +24.6 ps, FF hold +15.4 ps, shift FF hold +10.7 ps, insertion delay at most 461.8 ps and skew 72.6 ps. ``make check-issue-loop`` read 180.0 ps against the 80 ps reserve (``cmp_target_way[1]`` to ``sram_wrepl[31]``), and revision B's 15.0 ps in one cycle (``flight_set[32]`` to ``u_move_queue.head[16]``). SLVT shares are 4.3% and 6.5%.
 
