@@ -59,7 +59,7 @@ The top's paths through a bank pin spend what the bank leaves on its side, since
      - 165.7
      - 268.8
 
-Every output group kept 135 ps or more in all three. The fix gives the bank's repair 80 ps more on every path through a data port (``port_reserve`` in the bank's settings, applied by ``flow/setup_reserve.tcl`` as budgets that grow by it; sign-off and the views read the budgets alone). The bank then has 18,489 cells of its own (668 setup repair, 522 hold buffers, 444 repeaters) against 18,187, and the flow's final figures are +56.1 ps setup and +15.5 ps hold. The lane0_valid path into ``u_input_queue.count[3]`` carries the issue loop's 80 ps as well and stays 74.9 ps short of both reserves after the tree; it keeps 105.9 ps at sign-off's extraction.
+Every output group kept 135 ps or more in all three. The fix gives the bank's repair 80 ps more on every path through a data port (``port_reserve`` in the bank's settings, applied by ``flow/setup_reserve.tcl`` as budgets that grow by it; sign-off and the views read the budgets alone). The bank then has 18,489 cells of its own (668 setup repair, 522 hold buffers, 444 repeaters) against 18,187, and the flow's final figures are +56.1 ps setup and +15.5 ps hold. The lane0_valid path into ``u_input_queue.count[3]`` carries the issue loop's 80 ps as well and stays 74.9 ps short of both reserves after the tree; the worst path from ``lane0_valid`` keeps 105.9 ps at sign-off's extraction.
 
 **Markers in a strap column.** The ECO stage of the first clean run ended with 25 of the router's markers (15 shorts), all at x 270.0 to 270.8 um and 275.7 to 275.9 um in the south strip, y 4 to 21 um. These are the columns of two M5 strap pairs of the top's grid (VSS at x 270.24 to 270.36 um and VDD at 270.432 to 270.552 um), whose via stacks down to the 39 rail pairs of the strip take M3 and M4 tracks beside the route stage's densest logic. The router's own finisher (``finish_route``) left 22 of them. The first build at commit 3c03af7 had the same column: its route stage's detailed route ended with 25 markers at x 270.2 to 270.8 um ("more nets than tracks"), after a global-route repair that added 3,163 buffers and ended at -110.5 ps.
 
