@@ -193,7 +193,7 @@ The top's record run ended ``SIGNOFF FAIL kestrel_sf (not signed off): 28 passed
            fail pending/top_repeaters: nothing fails under the pending row kestrel_sf:goals:top_repeaters: remove the row
            fail placed_cells: 35075 (at most 31500) [open: ...]
 
-Sign-off refuses a row under its own keys that names a figure it does not judge, so the goals that only ``make check-cell-goals`` judges (the slice's cells, hold buffers, the top's repeaters) are now listed under the project's own keys (``cell-goals:NAME``). The top's placed cells stay open under ``kestrel_sf:goals:placed_cells``. Revision B's top has no cell goal of its own and passed: ``SIGNOFF PASS kestrel_sf-eco: 30 passed``.
+``signoff run --release`` of both tops in the clone, started at 18:28, was stopped unfinished at 19:40 with every check up to ``gatesim`` passing; ``make checks-eco``'s trace and top-layout checks were stopped unfinished too. Sign-off refuses a row under its own keys that names a figure it does not judge, so the goals that only ``make check-cell-goals`` judges (the slice's cells, hold buffers, the top's repeaters) are now listed under the project's own keys (``cell-goals:NAME``). The top's placed cells stay open under ``kestrel_sf:goals:placed_cells``. Revision B's top has no cell goal of its own and passed: ``SIGNOFF PASS kestrel_sf-eco: 30 passed``.
 
 The slice's power at the workload is 142.69 mW against 156.93 mW in release 1.0.1; less the specification's 78 mW for the SRAMs, the logic takes 64.69 mW against 78.93 mW (18% lower, the goal was 5%). By group at the top: macros 133.47 mW (the banks' views and the top's SRAMs), combinational 4.75 mW, sequential 2.80 mW, clock 1.67 mW.
 

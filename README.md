@@ -49,7 +49,7 @@ Open:
 
 Release 1.1 recovers area and power at both levels at their causes (`runs/r14_power_breakdown.rst` to `runs/r18_release_1_1_second_run.rst`). Since release 1.0.1 the bank SRAMs' clocks are gated by their registered enable, the bank's SRAMs take their clock ahead of the bank's root, the chains are stitched again by clock leaf after the tree, hold repair may use the kit's hold cells, the bank's data inputs have a minimum delay of 20 ps, the bank repairs setup to 20 ps with 80 ps more on the issue loop's registers and on every path through its data ports, the bank's timing-driven placement keeps no buffers, and the route and ECO stages end with a mend of the router's last markers. The goals are `[[goal]]` rows in `signoff/ksf_bank.toml` and `signoff/kestrel_sf.toml`, and `make check-cell-goals` judges the cell goals.
 
-Release 1.1 is not marked, because the top's own placed cells miss their goal and sign-off's release bars refuse an open item, and revision B's flat func SS setup reads -1.45 ps (`make checks-eco`): the top's path from the victim bank to `u_bank0`'s `vic_rsp_valid` runs over its budget and closed on the bank's slack behind the pin, which revision B's ECO lowers by 35.5 ps (`runs/r18_release_1_1_second_run.rst`). The clean build of commit b0b0a33 (`runs/r18_release_1_1_second_run.rst`) routed both levels of both revisions clean from a fresh clone with an empty `build/`; its make was stopped once by mistake in the top's route stage and started again, and the record is written by `--record` runs in the working tree on the same layouts. In that clone, `signoff run --release` gave SIGNOFF PASS for `ksf_bank` (29 checks) and `ksf_bank-eco` (30), with the record compared. The tops' record runs gave SIGNOFF PASS for `kestrel_sf-eco` (30 checks) and, for `kestrel_sf`, 28 checks passed with `goals` failing on the top's placed cells (open) and a pending row that sign-off refuses (since moved to the project's own keys). In the clone, `make checks` passed every check but `check-cell-goals`, which failed while the pending list kept the goals under sign-off's keys and passes with the open goals listed since then; `make checks-eco` failed its flat timing (above). The figures in this section come from that build, at commits b0b0a33 (layouts) to 16c9639 (record).
+Release 1.1 is not marked, because the top's own placed cells miss their goal and sign-off's release bars refuse an open item, and revision B's flat func SS setup reads -1.45 ps (`make checks-eco`): the top's path from the victim bank to `u_bank0`'s `vic_rsp_valid` runs over its budget and closed on the bank's slack behind the pin, which revision B's ECO lowers by 35.5 ps (`runs/r18_release_1_1_second_run.rst`). The clean build of commit b0b0a33 (`runs/r18_release_1_1_second_run.rst`) routed both levels of both revisions clean from a fresh clone with an empty `build/`; its make was stopped once by mistake in the top's route stage and started again, and the record is written by `--record` runs in the working tree on the same layouts. In that clone, `signoff run --release` gave SIGNOFF PASS for `ksf_bank` (29 checks) and `ksf_bank-eco` (30), with the record compared. The tops' record runs gave SIGNOFF PASS for `kestrel_sf-eco` (30 checks) and, for `kestrel_sf`, 28 checks passed with `goals` failing on the top's placed cells (open) and a pending row that sign-off refuses (since moved to the project's own keys). Release runs of both tops were started in the clone and stopped unfinished (at `gatesim`, every check so far passing). In the clone, `make checks` passed every check but `check-cell-goals`, which failed while the pending list kept the goals under sign-off's keys and passes with the open goals listed since then; `make checks-eco` failed its flat timing (above). The figures in this section come from that build, at commits b0b0a33 (layouts) to 16c9639 (record).
 
 | figure | 1.0.1 | 1.1 goal or limit | clean build of 1.1 |
 |---|---|---|---|
