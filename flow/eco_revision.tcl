@@ -32,6 +32,58 @@ proc distance {first second} {
   return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
 }
 
+# the data ports: every input but the clock and scan ports, every output but
+# the scan outputs
+proc data_ports {} {
+  set ports {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    if {![regexp {^scan_} [get_full_name $port]]} { lappend ports $port }
+  }
+  return $ports
+}
+
+# worst setup slack of the paths from an input port or to an output port, in
+# ps; ports with no path are left out
+proc port_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    set worst ""
+    foreach path [find_timing_paths $side $port -path_delay max -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst ne ""} { dict set slacks [get_full_name $port] $worst }
+  }
+  return $slacks
+}
+
+# the top was laid out against the views of the start, whose port paths had
+# these slacks, and it may spend them. each port whose paths the revision
+# makes slower gets a reserve on its budget for the repair alone, so that the
+# repair brings its paths back to the start's slack.
+proc set_port_reserves {reserves file} {
+  write_sdc $file
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set done {}
+  foreach line $lines {
+    if {![regexp {^set_(input|output)_delay ([-0-9.e]+) (.* -max .*)\[get_ports \{([^\}]+)\}\]$} $line -> side value rest name]} continue
+    if {![dict exists $reserves $name]} continue
+    eval "set_${side}_delay [expr {$value + [dict get $reserves $name]}] $rest\[get_ports {$name}\]"
+    lappend done $name
+  }
+  foreach name [dict keys $reserves] {
+    if {[lsearch -exact $done $name] < 0} { error "eco: no maximum delay on port $name in $file" }
+  }
+}
+
+set ports [data_ports]
+read_extracted $revision/start.spef
+set start_slacks [port_slacks $ports]
+puts "eco: setup slack of the start at [dict size $start_slacks] data ports"
+
 # the start's placement, to check that only new cells move
 set start_places [dict create]
 foreach inst [$block getInsts] {
@@ -255,6 +307,17 @@ foreach corner $corners {
 # setup on extracted wires, at the flow's margin. the start's cells stay locked,
 # so that the repair sizes and swaps them in place and legalizes only its own cells.
 set setup_margin 5
+set routed_slacks [port_slacks $ports]
+set reserves [dict create]
+dict for {name start} $start_slacks {
+  if {![dict exists $routed_slacks $name]} continue
+  set routed [dict get $routed_slacks $name]
+  if {$routed < $start - 0.5} {
+    dict set reserves $name [expr {$start - $setup_margin}]
+    puts [format "eco: port %s, setup slack %.1f ps against the start's %.1f, repaired to it" $name $routed $start]
+  }
+}
+if {[dict size $reserves]} { set_port_reserves $reserves $revision/port_reserves.sdc }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_places [$inst getName]]} { $inst setPlacementStatus LOCKED }
 }
@@ -318,6 +381,17 @@ write_layout_gds $platform/KLayout/asap7.lyt $cell_layouts {fake.*} $revision/fi
 
 # extraction and reports, one line a corner
 read_extracted $revision/final.spef
+set final_slacks [port_slacks $ports]
+set below 0
+dict for {name start} $start_slacks {
+  if {![dict exists $final_slacks $name]} continue
+  set final [dict get $final_slacks $name]
+  if {[dict exists $reserves $name] || $final < $start - 0.5} {
+    puts [format "eco: port %s, setup slack %.1f ps against the start's %.1f" $name $final $start]
+  }
+  if {$final < $start - 0.5} { incr below }
+}
+puts "eco: $below data ports below the start's setup slack"
 foreach mode {func shift} {
   set ::SIGNOFF_MODE $mode
   read_sdc constraints/$level.sdc
