@@ -70,15 +70,15 @@ ksf_bank-eco,bench_max_outstanding_port0,26
 ksf_bank-eco,bench_max_outstanding_port1,23
 ksf_bank-eco,bench_victim_hit_cycles,12
 ksf_bank-eco,bench_victim_port_busy_pct,73.5
-ksf_bank-eco,cell_area_um2,3530.42
+ksf_bank-eco,cell_area_um2,3535.18
 ksf_bank-eco,core_area_um2,11110.6
 ksf_bank-eco,die_area_um2,11156.7
 ksf_bank-eco,excepted_endpoints,0
 ksf_bank-eco,exceptions,2
 ksf_bank-eco,hold_slack_ns,0.015261
 ksf_bank-eco,period_ns,1.25
-ksf_bank-eco,power_mw,27.6841
-ksf_bank-eco,setup_slack_ns,0.03425
+ksf_bank-eco,power_mw,27.687
+ksf_bank-eco,setup_slack_ns,0.041684
 ksf_bank-eco,synth_cells,16317
 ksf_bank-eco,timed_endpoints,23796
-ksf_bank-eco,wire_length_um,174747
+ksf_bank-eco,wire_length_um,174854
