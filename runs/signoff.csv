@@ -37,8 +37,8 @@ kestrel_sf-eco,exceptions,12
 kestrel_sf-eco,hold_slack_ns,0.014175
 kestrel_sf-eco,max_delays_ns,11.25
 kestrel_sf-eco,period_ns,1.25
-kestrel_sf-eco,power_mw,143.041
-kestrel_sf-eco,setup_slack_ns,0.005634
+kestrel_sf-eco,power_mw,143.052
+kestrel_sf-eco,setup_slack_ns,0.018614
 kestrel_sf-eco,synth_cells,24903
 kestrel_sf-eco,timed_endpoints,30286
 kestrel_sf-eco,wire_length_um,524168
