@@ -266,3 +266,23 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 after three mend rounds
      - bank 3,511, top 5,458
      - ``r18_release_1_1_second_run.rst``
+   * - revision B's ECO with each port path repaired to revision A's slack
+     - ``ksf_bank`` B
+     - sign-off, flat timing
+     - bank +41.7, flat +22.7
+     - 0
+     - +15.3
+     -
+     - 0
+     - 3,535
+     - ``r19_release_1_1.rst``
+   * - release 1.1 from an empty ``build/``, release bars
+     - both
+     - sign-off
+     - bank +75.2 (B +41.7), top +18.6
+     - 0
+     - bank +15.3, top +14.2
+     - up to 139% near (269.0, 21.7) um
+     - 0 after three mend rounds
+     - bank 3,511 (B 3,535), top 5,458
+     - ``r19_release_1_1.rst``
