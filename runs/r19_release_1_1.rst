@@ -175,7 +175,7 @@ The release bars refuse an open item, so the top's open cell goal fails the run;
 Own checks
 ----------
 
-In the clone, after revision A's release runs had started, ``make checks`` ran from 22:06 and ``make checks-eco`` after it; both ended with exit status 0.
+In the clone, beside ``kestrel_sf``'s release run, ``make checks`` ran from 22:06 at commit f40d038 and ``make checks-eco`` after it; the clone was brought to commit 36d876a, which changes only the record file that no own check reads, while ``make checks-eco`` ran. Both ended with exit status 0.
 
 .. code-block:: text
 
