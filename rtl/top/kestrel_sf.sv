@@ -121,6 +121,7 @@ module kestrel_sf
   logic            mask_clear;
   logic            walk_busy;
   logic [8:0]      walk_set;
+  logic [3:0]      walk_set_done;
   logic [15:0]     parity_errors;
   logic [15:0]     array_errors;
 
@@ -202,6 +203,7 @@ module kestrel_sf
     .new_bank_mask     (new_bank_mask),
     .walk_busy         (walk_busy),
     .walk_set          (walk_set),
+    .walk_set_done     (walk_set_done),
     .parity_errors     (parity_errors)
   );
 
@@ -367,6 +369,8 @@ module kestrel_sf
       .set_mask      (set_mask),
       .old_bank_mask (old_bank_mask),
       .new_bank_mask (new_bank_mask),
+      .walk_set      (walk_set),
+      .walk_set_done (walk_set_done),
       .spill_room    (spill_room),
       .evict_valid   (evict_valid[v]),
       .evict_word    (evict_word[v]),

@@ -49,6 +49,7 @@ module ksf_route
   // status
   output logic               walk_busy,
   output logic [8:0]         walk_set,
+  output logic [3:0]         walk_set_done,
   output logic [15:0]        parity_errors
 );
 
@@ -468,5 +469,6 @@ module ksf_route
   assign move_mask = {old_bank_mask[1] ^ new_bank_mask[1], old_bank_mask[0] ^ new_bank_mask[0]};
   assign walk_busy = ~walk_ptr[8];
   assign walk_set = walk_ptr;
+  assign walk_set_done = walk_done_seen & {4{~walk_cmd_pending}};
 
 endmodule

@@ -18,6 +18,8 @@ module ksf_victim
   input  logic [20:0]          set_mask [8],
   input  logic [20:0]          old_bank_mask [2],
   input  logic [20:0]          new_bank_mask [2],
+  input  logic [8:0]           walk_set,
+  input  logic [3:0]           walk_set_done,
 
   // evictions and resolved spills
   input  logic                 spill_room,
@@ -261,10 +263,19 @@ module ksf_victim
     result.hit = hit;
   end
 
-  // address of the evicted line under the masks that the spill names
+  // masks of the evicted line, chosen as the spill is merged, since a spill can
+  // wait in the queues while the route stage replaces the masks. sets that the
+  // bank has walked in the running walk hold lines under the new masks. a spill
+  // waiting ahead of its set's walk read keeps that walk from finishing, so a
+  // bank done with the set has no older spill to it left.
+  logic walked;
+  assign walked = ~walk_set[8] & ((read_req.set < walk_set[7:0])
+                | ((read_req.set == walk_set[7:0]) & walk_set_done[bank_index]));
+
+  // address of the evicted line
   always_comb begin
-    evict_bank_mask[0] = read_req.mask_select ? new_bank_mask[0] : old_bank_mask[0];
-    evict_bank_mask[1] = read_req.mask_select ? new_bank_mask[1] : old_bank_mask[1];
+    evict_bank_mask[0] = walked ? new_bank_mask[0] : old_bank_mask[0];
+    evict_bank_mask[1] = walked ? new_bank_mask[1] : old_bank_mask[1];
     eviction.addr[30:10] = old_entry.tag;
     for (int i = 0; i < 8; i++) begin
       eviction.addr[i] = hash_bit(read_req.set[i], old_entry.tag, set_mask[i]);
