@@ -103,6 +103,8 @@ module kestrel_sf_tb;
   bit [47:0] response_word [int];
   int rsp_ready_pct [2];
   bit rsp_hold = 0;
+  bit hold_model_messages = 0;
+  bit trace_end = 0;
 
   generator_t generator = GEN_NONE;
   bit [30:0] pool [$];
@@ -311,7 +313,7 @@ module kestrel_sf_tb;
       end
     end
 
-    if (model.messages.size() > 0) fail(model.messages[0]);
+    if (model.messages.size() > 0 && !hold_model_messages) fail(model.messages[0]);
   endtask
 
   task automatic drive_next();
@@ -2462,6 +2464,163 @@ module kestrel_sf_tb;
     expect_words("walk_behind_replay", since, evicted);
   endtask
 
+  // spills posted around the commit of a walk
+  string walk_commit_misses [$];
+  int walk_commit_cases = 0;
+
+  function automatic void walk_commit_miss(string name, string message);
+    walk_commit_misses.push_back($sformatf("%s: %s", name, message));
+    $display("miss at %s: %s", name, message);
+  endfunction
+
+  // the first clk edge at or after a time, edge k rising at k - 0.5 periods
+  function automatic longint clk_edge_at(realtime at);
+    return longint'($ceil(at / period_ns + 0.5));
+  endfunction
+
+  // both resets as at power-up, so that the hash is the identity
+  task automatic walk_commit_power_up();
+    bit [20:0] masks [10];
+    fork
+      core_reset(CORE_RESET_CYCLES, 0.5);
+      apb_reset(4, 0.5);
+    join
+    wait_ready();
+    wait_apb_ready();
+    foreach (masks[i]) masks[i] = 0;
+    model.set_masks(masks);
+    apb_expect(12'h060, 0);
+    apb_expect(12'h064, 0);
+  endtask
+
+  // a walk to random bank masks that runs to its end
+  task automatic walk_commit_earlier_walk();
+    bit [20:0] bank_masks [2];
+    bit [31:0] status;
+    wait_response(send(1, case_line(2'($urandom()), 8'd5), READ_SHARED, 3'd2));
+    bank_masks[0] = 21'($urandom());
+    bank_masks[1] = 21'($urandom());
+    model.start_walk(bank_masks[0], bank_masks[1]);
+    apb_write(12'h030, 32'(bank_masks[0]));
+    apb_write(12'h034, 32'(bank_masks[1]));
+    apb_write(12'h004, 1);
+    apb_wait(20);
+    apb_read(12'h008, status);
+    if (!status[1]) fail("walk_commit_spill: the earlier walk did not start");
+    wait_walk_done(4000);
+    model.end_walk();
+    apb_expect(12'h060, 32'(bank_masks[0]));
+    apb_expect(12'h064, 32'(bank_masks[1]));
+  endtask
+
+  // the eleventh line of a full set spills over victim way 0 and evicts X, its READ_EXCL accepted
+  // offset clk edges from the edge at which the CTRL write that starts the walk completes. the new
+  // bank masks move X, but its set is far ahead of the walk, so the word names X itself
+  task automatic walk_commit_spill(bit walked, int offset);
+    set_image_t image;
+    bi_record_t expected [$];
+    bi_record_t words [$];
+    bit [30:0] lines [$];
+    bit [30:0] x;
+    bit [30:0] eleventh;
+    bit [20:0] masks [10];
+    bit [9:0] hashed;
+    bit [1:0] bank = 2'(offset);
+    bit [7:0] set = 8'($urandom_range(255, 160));
+    string name;
+    longint since;
+    longint predicted;
+    longint completed = -1;
+    int t;
+    if (walked) name = $sformatf("walk_commit_spill after a walk offset %0d", offset);
+    else name = $sformatf("walk_commit_spill no walk offset %0d", offset);
+    walk_commit_cases++;
+    rsp_ready_pct = '{100, 100};
+    credit_enable = 1;
+    walk_commit_power_up();
+    ptag_used.delete();
+    if (walked) walk_commit_earlier_walk();
+
+    // eight main ways, then spills into victim ways 0 and 1
+    image_clear(image);
+    for (int i = 0; i < 10; i++) begin
+      lines.push_back(case_line(bank, set));
+      replace_step(image, expected, lines[i], READ_SHARED, 3'(i), i % 2);
+    end
+    x = image.line[8];
+    if (expected.size() != 0 || image.presence[9] == 0 || image.victim_lru != 0)
+      fail($sformatf("%s: the fill did not leave both victim ways full with the bit on way 0", name));
+
+    // new bank masks that move X
+    masks = model.masks;
+    do begin
+      masks[8] = 21'($urandom());
+      masks[9] = 21'($urandom());
+      hashed = ksf_ref_model::hash_with(x, masks);
+    end while (hashed[9:8] == bank);
+    eleventh = case_line(bank, set);
+    image_step(image, expected, eleventh, READ_EXCL, 3'd5);
+    if (expected.size() != 1 || expected[0].word[30:0] != x)
+      fail($sformatf("%s: the eleventh line is not predicted to evict X", name));
+
+    wait_quiet();
+    since = cycle;
+    for (int i = 0; i < 10; i++) apb_write(12'h010 + 12'(4 * i), 32'(masks[i]));
+
+    // a write started as the last one ends drives its setup 1 ns after that one's apb_clk edge,
+    // and with no wait state its access phase completes two apb_clk edges later
+    if ($time != apb_last_end) fail($sformatf("%s: the CTRL write does not follow MASK9 at once", name));
+    predicted = clk_edge_at($realtime + 19.0);
+    t = send(0, eleventh, READ_EXCL, 3'd5, predicted + offset);
+    model.start_walk(masks[8], masks[9]);
+
+    // a wrong word would end the run at once, so the model's findings are kept as misses until
+    // the case is checked, and the sweep reports every offset
+    hold_model_messages = 1;
+
+    // commit, and the clk edge at which its access phase completes
+    fork
+      apb_write(12'h004, 1);
+      begin
+        wait (apb_psel && apb_penable && apb_pwrite && apb_paddr == 12'h004);
+        do @(negedge apb_clk);
+        while (apb_pready !== 1'b1);
+        @(posedge apb_clk);
+        completed = cycle + 1;
+      end
+    join
+    if (completed != predicted)
+      fail($sformatf("%s: the CTRL write completed at edge %0d, predicted %0d", name, completed, predicted));
+    wait_response(t);
+    if (accept_edge[t] - completed != offset)
+      fail($sformatf("%s: READ_EXCL accepted at edge %0d of the CTRL write", name, accept_edge[t] - completed));
+
+    // every word since the fill against the prediction and the model
+    while (bi_count_since(since) == 0 && cycle < completed + 300) tick();
+    wait_quiet();
+    foreach (bi_log[i]) if (bi_log[i].edge_number >= since) words.push_back(bi_log[i]);
+    foreach (words[i])
+      if (words[i].word[40:0] != expected[0].word[40:0])
+        walk_commit_miss(name, $sformatf("back-invalidation %08x presence %02x state %0d, expected %08x presence %02x state %0d",
+                                         words[i].word[30:0], words[i].word[38:31], words[i].word[40:39], x,
+                                         expected[0].word[38:31], expected[0].word[40:39]));
+    if (words.size() != 1) walk_commit_miss(name, $sformatf("%0d back-invalidations, expected 1", words.size()));
+    while (model.messages.size() > 0) walk_commit_miss(name, model.messages.pop_front());
+    hold_model_messages = 0;
+    $display("%s: X %08x of bank %0d set %0d, READ_EXCL at edge %0d of the CTRL write, word %08x", name, x, bank, set,
+             accept_edge[t] - completed, words.size() > 0 ? words[0].word[30:0] : 31'h0);
+  endtask
+
+  task automatic test_walk_commit_spill();
+    rsp_ready_pct = '{100, 100};
+    start_up();
+    for (int walked = 0; walked < 2; walked++)
+      for (int offset = -10; offset <= 6; offset++) walk_commit_spill(walked[0], offset);
+    $display("walk_commit_spill: %0d cases, %0d misses", walk_commit_cases, walk_commit_misses.size());
+    if (walk_commit_misses.size() > 0)
+      fail($sformatf("%0d misses in walk_commit_spill, first %s", walk_commit_misses.size(), walk_commit_misses[0]));
+  endtask
+
   // directed cases for the bank's holds and queues
 
   function automatic bit directed_answered(int tag, longint since, int limit);
@@ -2843,6 +3002,15 @@ module kestrel_sf_tb;
     endcase
     wait_quiet();
     if (model.open_requests() != 0) fail("requests left without a response");
+
+    // the walk run goes on with the spills around a commit. the port traces end
+    // before them, since the RTL that the traces were taken from fails them
+    if (test_name == "walk") begin
+      trace_end = 1;
+      test_walk_commit_spill();
+      wait_quiet();
+      if (model.open_requests() != 0) fail("requests left without a response");
+    end
     $display("%0d cycles, accepted %0d, back-invalidations %0d, way checks %0d, most eviction placements %0d", cycle,
              model.accepted[0] + model.accepted[1], bi_log.size(), model.location_checks,
              model.max_hypotheses);
