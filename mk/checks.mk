@@ -124,13 +124,18 @@ traces:
 	rm -f tests/cases/traces/*.txt
 	$(call trace_run,$(CHECKS)/traces/reference,$(CHECKS)/traces/reference_rtl,--write tests/cases/traces --rtl $$(git rev-parse $(TRACE_REFERENCE)))
 
+# runs whose bench goes on past the trace's end with cases that the reference RTL fails
+TRACE_BEYOND = test_walk_seed_4
+compare_traces = python3 scripts/compare_traces.py tests/cases/traces $(1) --full-reference $(CHECKS)/traces/reference \
+  $(addprefix --beyond ,$(TRACE_BEYOND))
+
 check-traces:
 	$(call patched_rtl,$(CHECKS)/traces/bad_rtl,$(BAD_RTL)/candidate_priority.patch)
 	$(call trace_run,$(CHECKS)/traces/bad,$(CHECKS)/traces/bad_rtl) || true
-	! python3 scripts/compare_traces.py tests/cases/traces $(CHECKS)/traces/bad --full-reference $(CHECKS)/traces/reference > $(CHECKS)/traces/bad.txt
+	! $(call compare_traces,$(CHECKS)/traces/bad) > $(CHECKS)/traces/bad.txt
 	grep -q "windows differ" $(CHECKS)/traces/bad.txt
 	$(call trace_run,$(CHECKS)/traces/current)
-	python3 scripts/compare_traces.py tests/cases/traces $(CHECKS)/traces/current --full-reference $(CHECKS)/traces/reference
+	$(call compare_traces,$(CHECKS)/traces/current)
 
 # the feed points in the sign-off configurations against the grids
 check-feed-points: $(BUILD)/kestrel_sf/grid.odb $(BUILD)/ksf_bank/final.odb

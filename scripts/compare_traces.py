@@ -20,8 +20,8 @@ def read_hashes(path):
                 header[words[0]] = " ".join(words[1:])
             elif words[0] == "ports":
                 ports[words[1]] = words[2:]
-            elif words[0] == "end":
-                header["end"] = " ".join(words[1:])
+            elif words[0] in ("end", "beyond"):
+                header[words[0]] = " ".join(words[1:])
             elif words[0] in ports:
                 windows[(words[0], int(words[1]))] = words[2:]
             else:
@@ -49,6 +49,8 @@ def main():
     parser.add_argument("current_dir")
     parser.add_argument("--full-reference", help="folder of the reference's full traces")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--beyond", action="append", default=[], metavar="RUN",
+                        help="a run whose bench goes on past its trace's end, which is reported")
     args = parser.parse_args()
 
     # windows of both clocks are compared in the order of time
@@ -71,9 +73,12 @@ def main():
             continue
         ref_header, ref_ports, ref_windows = read_hashes(reference)
         cur_header, cur_ports, cur_windows = read_hashes(current)
-        if ref_header.get("stimulus") != cur_header.get("stimulus"):
-            failures.append(f"{name}: the bench or the trace harness changed since the reference; rerun make traces")
-            continue
+        # a bench that changed elsewhere leaves the run's traces equal, and one that changed the
+        # run's stimulus shows in its input ports
+        bench_changed = ref_header.get("stimulus") != cur_header.get("stimulus")
+        if ("beyond" in cur_header) != (name in args.beyond):
+            failures.append(f"{name}: the bench goes on past the trace's end" if "beyond" in cur_header
+                            else f"{name}: listed as going on past the trace's end, but does not")
         if cur_header.get("bench") != "PASS":
             failures.append(f"{name}: the bench did not pass")
         if ref_ports != cur_ports:
@@ -100,9 +105,16 @@ def main():
                 found = first_cycle(full_reference, full_current, clock, ref_ports, changed[-1] if changed[0].startswith("(") else changed[0])
                 if found:
                     message += f"; {changed[0]} first differs at {clock} cycle {found[0]} ({found[1]} against {found[2]})"
+            if bench_changed:
+                message += "; the bench or the trace harness changed since the reference"
             failures.append(message)
         else:
-            print(f"{name}: {len(ref_windows)} windows equal, {cur_header.get('end')}")
+            notes = ""
+            if "beyond" in cur_header:
+                notes += f", then {cur_header['beyond']} not traced"
+            if bench_changed:
+                notes += ", the bench or the trace harness changed since the reference"
+            print(f"{name}: {len(ref_windows)} windows equal, {cur_header.get('end')}{notes}")
     for failure in failures:
         print("FAIL", failure)
     print("FAIL traces" if failures else "PASS traces")

@@ -86,8 +86,26 @@ module ksf_port_trace (
     $fflush(hashes);
   endtask
 
+  // the bench's trace_end closes the trace, and the cycles after it are only counted
+  bit closed = 0;
+  longint unsigned core_beyond = 0;
+  longint unsigned apb_beyond = 0;
+
+  task automatic close_trace;
+    if (core_cycle % longint'(window) != 0) write_core();
+    if (apb_cycle % longint'(window) != 0) write_apb();
+    $fwrite(hashes, "end clk %0d apb_clk %0d\n", core_cycle, apb_cycle);
+    $fflush(hashes);
+    closed = 1;
+  endtask
+
   // values as they stand at each rising edge
-  always @(posedge clk) begin
+  always @(posedge clk) if (closed) begin
+    core_beyond++;
+  end else if (kestrel_sf_tb.trace_end) begin
+    close_trace();
+    core_beyond++;
+  end else begin
     core_value = '{64'(rst_n), 64'(req0_valid), 64'(req0_ready), req0_data, 64'(req1_valid), 64'(req1_ready), req1_data,
                    64'(rsp0_valid), 64'(rsp0_ready), 64'(rsp0_data), 64'(rsp1_valid), 64'(rsp1_ready), 64'(rsp1_data),
                    64'(bi_valid), 64'(bi_data), 64'(bi_credit), 64'(bi_link_up), 64'(scan_out)};
@@ -101,7 +119,12 @@ module ksf_port_trace (
     if (core_cycle % longint'(window) == 0) write_core();
   end
 
-  always @(posedge apb_clk) begin
+  always @(posedge apb_clk) if (closed) begin
+    apb_beyond++;
+  end else if (kestrel_sf_tb.trace_end) begin
+    close_trace();
+    apb_beyond++;
+  end else begin
     apb_value = '{64'(apb_rst_n), 64'(apb_psel), 64'(apb_penable), 64'(apb_pwrite), 64'(apb_paddr), 64'(apb_pwdata),
                   64'(apb_prdata), 64'(apb_pready), 64'(apb_pslverr)};
     foreach (apb_hash[port]) apb_hash[port] = mix(apb_hash[port], apb_value[port]);
@@ -115,9 +138,8 @@ module ksf_port_trace (
   end
 
   final begin
-    if (core_cycle % longint'(window) != 0) write_core();
-    if (apb_cycle % longint'(window) != 0) write_apb();
-    $fwrite(hashes, "end clk %0d apb_clk %0d\n", core_cycle, apb_cycle);
+    if (closed) $fwrite(hashes, "beyond clk %0d apb_clk %0d\n", core_beyond, apb_beyond);
+    else close_trace();
     $fclose(hashes);
     if (full != 0) $fclose(full);
   end
