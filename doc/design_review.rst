@@ -81,7 +81,7 @@ Later cases
    * - 2
      - During a walk, a spill evicts an entry that was moved into the bank. The victim bank rebuilds its address with the old bank masks and back-invalidates a line that was never held.
      - high
-     - Each spill carries a mask select for the old entry of its victim way. The bank sends the new masks once its own walk read of the set has removed the movers, and the old masks before.
+     - The victim bank rebuilds the evicted entry's address with the new bank masks once the spilling bank's own walk read of the set has removed the movers, and with the old masks before.
      - ``test=walk,seed=4``, task ``walk_evict_moved``, ``ksf_pipeline``, variants ``MASK_SELECT`` of both models
    * - 3
      - A move is inserted into a full set and spills into a victim way while the walk read of that set is still removing a mover from it. The walk result then clears the valid bit that the spill has just set, and the spilled entry is lost to the bank.
@@ -98,6 +98,11 @@ Later cases
      - high
      - The reset is synchronized for assertion as well as release. The port outputs fall at the synchronizer's output, two edges before the rest of the core is reset, so no port accepts a transfer that the logic then discards.
      - ``test=reset_core,seed=7``, transfer phase sweep of ``test_reset_core``, ``test=reset_apb,seed=8``, task ``apb_reset_phase`` (not modelled)
+   * - 6
+     - A commit starts a walk while a bank's mask select still reads 1, as it does after reset and after every walk. A spill into a set not yet walked, posted before the commit and merged by the victim bank after it, or posted after the commit but before the bank's first walk command, is rebuilt with the new bank masks. Its back-invalidation then names a line other than the evicted one.
+     - high
+     - The victim bank chooses the bank masks as it merges the spill, from the set under walk and the spilling bank's report that it has walked that set, and does not read the mask select.
+     - ``test=walk,seed=4``, task ``walk_commit_spill`` (a spill at each edge from 10 before to 6 after the commit's APB write completes, with no walk since reset and after a walk)
 
 The models also found two cases that the specification leaves open. Both are described in the Kestrel-SF protocol models document and listed with their directed tests among the model cases in the test inputs.
 
@@ -121,7 +126,7 @@ The plan of bank revision B was reviewed on its own. Its testbench tasks run ins
      - None in the RTL, where the reread already meets no set hold, full-table hold or victim-queue hold. The specification now states the exemption and why it is safe, and that up to four returned ``LOOKUP`` operations of one set wait for their rereads in their own in-flight entries.
      - ``ksf_pipeline`` revision B, in which D has the partial tag of C, and variant ``REREAD_EXEMPT``. ``test=eviction_order,seed=6``, task ``lookup_victim_miss`` (pairs and fours of same-set victim misses, and a miss beside a hit, each followed by a main hit and an allocating miss of the set).
    * - B2
-     - The interface promised ten edges to every ``LOOKUP`` of a one-port, one-per-cycle stream that misses in the main ways. One whose address bits 19:10 match a victim-way line goes to the victim bank and, on a miss there, completes at edge 17. The requests of its set that are accepted four or more cycles after it wait for that answer.
+     - The interface promised ten edges to every ``LOOKUP`` of a one-port, one-per-cycle stream that misses in the main ways. One whose address bits 19:10 match a victim-way line goes to the victim bank and, on a miss there, completes 16 edges after its request. The requests of its set that are accepted four or more cycles after it wait for that answer.
      - medium
      - The guarantee is limited to streams in which every ``LOOKUP`` hits a main way or has address bits 19:10 unlike those of every victim-way line of its set. Any other ``LOOKUP`` is answered as in revision A.
      - ``test=latency,seed=2``, task ``lookup_stream`` (48 same-set ``LOOKUP`` operations one a cycle on one port, alone and with a victim hit or a victim miss at the 21st).
@@ -133,7 +138,7 @@ The plan of bank revision B was reviewed on its own. Its testbench tasks run ins
    * - B4
      - The victim bank section reads as if the victim hit of a ``LOOKUP`` rewrote its row, and the latency row left out that the victim lookups of one set are served one row read at a time. The RTL never writes a row for a ``LOOKUP``, and it reads one row at most every second cycle.
      - low
-     - Both sections are corrected. With four victim hits in one set the last replacement-word write enters the issue register at edge 18.
+     - Both sections are corrected. With four victim hits in one set the last replacement-word write enters the issue register at edge 17.
      - ``test=replacement,seed=11``, victim hit phase of ``lookup_overlap`` (three victim hits of one set in flight together), ``test=eviction_order,seed=6``, task ``lookup_victim_order``
    * - B5
      - The ECO figures gave only the added cells, not the cells moved, and gave no timing for the flag's own D input or for the forwarding path from ``vic_rsp_*``.

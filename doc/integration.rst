@@ -3,7 +3,7 @@ Kestrel-SF integration notes
 
 Kestrel-SF is delivered as the hard macro ``kestrel_sf``, 425.574 x 155.52 um in ASAP7 for an 800 MHz core clock. Four copies of the hard macro ``ksf_bank`` (85.374 x 130.68 um) stand along its north edge, and both levels are handed off with their own views. The behaviour at the ports is defined in the Kestrel-SF interface document, and the implementation in the Kestrel-SF specification. These notes give what is needed to place, feed, clock, reset and time the slice on the die.
 
-Both levels of revision A pass sign-off on the layouts built from commit 950f1f4, and the figures below are those of these layouts unless a figure names another run. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it.
+Each level of each revision has its own sign-off configuration. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it, and the figures below are those of the layouts in the hand-off folders, each from the run that it names.
 
 Views and corners
 -----------------
@@ -152,17 +152,17 @@ The specification allows 3% of static drop on each rail, 1% inside a bank and 2%
    * - ``ksf_bank``
      - the top's M7 straps over ``u_bank0``
      - 1%
-     - 0.55% (3.85 mV)
-     - 0.25% (1.78 mV)
-     - ``clock_sram_buffer_4``
+     - 0.33% (2.28 mV)
+     - 0.23% (1.63 mV)
+     - the replacement SRAM's clock gate (``VDD``), an input buffer at the south edge (``VSS``)
    * - ``kestrel_sf``
      - the die's M8 straps
      - 2%
-     - 1.06% (7.42 mV)
-     - 1.01% (7.07 mV)
+     - 1.06% (7.41 mV)
+     - 1.01% (7.06 mV)
      - the back-invalidation register file
 
-The figures are those of each level's sign-off run. The other bank copies see the same strap pitch at other phases. The bank of revision B has 0.55% (3.85 mV) on ``VDD`` and 0.26% (1.79 mV) on ``VSS`` in its own sign-off run.
+The figures are those of each level's sign-off run on the layouts of commit babbe31. The other bank copies see the same strap pitch at other phases. The bank of revision B has 0.33% (2.30 mV) on ``VDD`` and 0.23% (1.63 mV) on ``VSS`` in its own sign-off run.
 
 Clocks
 ------
@@ -177,23 +177,23 @@ Clocks
      - TT
      - FF
    * - ``clk``, every register and SRAM
-     - 399.4 to 453.3 ps
-     - 294.6 to 336.9 ps
-     - 235.0 to 271.7 ps
+     - 362.7 to 444.0 ps
+     - 271.8 to 333.3 ps
+     - 220.0 to 271.7 ps
    * - ``clk``, mean at the port registers
-     - 420.0 ps
-     - 313.5 ps
-     - 253.3 ps
+     - 412.0 ps
+     - 307.2 ps
+     - 247.9 ps
    * - ``apb_clk``, every register
-     - 236.3 to 246.9 ps
-     - 174.0 to 184.2 ps
-     - 137.7 to 149.3 ps
+     - 247.6 to 256.8 ps
+     - 182.2 to 192.5 ps
+     - 144.6 to 155.9 ps
    * - ``apb_clk``, mean at the port registers
-     - 233.3 ps
-     - 173.0 ps
-     - 139.1 ps
+     - 244.3 ps
+     - 183.2 ps
+     - 148.2 ps
 
-The ranges are those of the project's flat timing check over both levels, and the means those of the top's sign-off run. The port budgets of the specification count from the mean arrival at the port registers. The fabric, the die-to-die layer and the APB master must therefore clock the registers that face the slice with that latency, or take any difference from their own share of each budget. The timing models carry the latency in their arcs, so a timing run with them needs no further adjustment.
+The ranges are those of the project's flat timing check over both levels (``make check-timing-flat``), and the means those of the top's sign-off run, both on the layouts of commit babbe31. The two runs extract the parasitics separately, and the sign-off run times the banks from their timing views, so a mean can lie a few picoseconds outside the flat range. The lowest ``clk`` figures are the banks' SRAMs, which are clocked ahead of the banks' registers. The port budgets of the specification count from the mean arrival at the port registers. The fabric, the die-to-die layer and the APB master must therefore clock the registers that face the slice with that latency, or take any difference from their own share of each budget. The timing models carry the latency in their arcs, so a timing run with them needs no further adjustment.
 
 Resets
 ------
@@ -224,7 +224,7 @@ At power-up both resets must act together, since only then are the active hash m
 #. The core clears its arrays for 260 cycles at most and raises ``req0_ready`` and ``req1_ready`` only when the clear ends. ``STATUS.init_done`` shows the end of the clear within 16 ``apb_clk`` cycles.
 #. The hash masks are 0, so the hash is the identity. A commit of new masks before the first request takes effect at once, without a walk.
 
-Either reset alone resets its own domain and leaves the active masks unchanged. A commit or status handshake in flight at a reset has the outcomes given in the Kestrel-SF interface document (section Resets).
+Either reset alone resets its own domain and leaves the active masks unchanged, except for a core reset that closely follows an APB reset (Kestrel-SF interface, section Resets). A commit or status handshake in flight at a reset has the outcomes given in the Kestrel-SF interface document (section Resets).
 
 Back-invalidation link
 ----------------------

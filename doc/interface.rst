@@ -8,7 +8,7 @@ This document defines what is seen at the ports and at the APB registers. It is 
 Clocks and ports
 ----------------
 
-Every port but the APB group and ``apb_rst_n`` belongs to ``clk``. All outputs are driven from flip-flops and all inputs are captured in flip-flops, so no port reaches another port combinationally.
+Every port but the APB group and ``apb_rst_n`` belongs to ``clk``. All outputs are driven from flip-flops and all inputs are captured in flip-flops, so no port reaches another port combinationally. The figures of this document hold for ``clk`` at 800 MHz and ``apb_clk`` at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,7 @@ Request word
 
 A line that the filter does not hold reads as presence 0 and state ``INVALID``. ``LOOKUP`` and ``RELEASE`` of such a line change nothing. The states are ``INVALID`` (0), ``SHARED`` (1) and ``EXCLUSIVE`` (2). An ``EXCLUSIVE`` line may be dirty in its one holder.
 
-A request with wrong parity is answered with status ``PARITY`` and has no effect. Its ``txid`` and ``src`` fields are returned as received.
+A request with wrong parity is answered with status ``PARITY``, whatever its op, and has no effect. Its ``txid`` and ``src`` fields are returned as received.
 
 Response word
 -------------
@@ -217,7 +217,7 @@ Ordering
 
 The filter applies requests to one line in the order in which they were accepted. Requests accepted at the same edge on both ports are applied port 0 first. Every response reports the line as it stood just before its own request was applied, after every earlier request to that line.
 
-Requests to different lines are independent, and their order is free. Responses of one port may leave in any order, and no response order across ports is given.
+Requests to different lines are independent, and their order is free, except that requests to one bank set are applied in the order in which they were accepted. Responses of one port may leave in any order, and no response order across ports is given.
 
 The filter may evict a line at any time to make room. The eviction takes the line's entry as it stands at that point of the line's request order, and sends a back-invalidation with that presence and state. Requests to the line that are applied after the eviction find it untracked. A response to such a request does not leave before the back-invalidation of the eviction has left on the link. The same holds for every line of the evicted line's sector (address bits 30:4): a request to the sector that is accepted after the back-invalidation is queued waits for it to leave before it is applied.
 
@@ -229,7 +229,7 @@ Replacement
 Each bank set has eight main ways and two victim ways, and starts empty after a core reset. The order of evictions follows from these rules alone, so a test that uses one set can predict which line leaves.
 
 - An allocating request that misses takes the lowest-numbered free main way. With no free way, it takes the way that the set's tree pseudo-LRU names, and the entry there spills into a victim way.
-- The pseudo-LRU is a tree of seven bits, all 0 after the clear. Bit 0 chooses the half of the ways (0 for ways 0 to 3), bit 1 or 2 then the quarter, and bits 3 to 6 the way in that quarter. An allocating request that hits or allocates a main way points every bit on that way's path away from it. ``LOOKUP`` and ``RELEASE`` leave the tree unchanged.
+- The pseudo-LRU is a tree of seven bits, all 0 after the clear. Bit 0 chooses the half of the ways, bit 1 the pair within ways 0 to 3 and bit 2 the pair within ways 4 to 7, and bits 3 to 6 the way within ways 0 and 1, 2 and 3, 4 and 5, and 6 and 7. In every bit, 0 chooses the lower-numbered ways. An allocating request that hits or allocates a main way points every bit on that way's path away from it. ``LOOKUP`` and ``RELEASE`` leave the tree unchanged.
 - A spill goes into victim way 0 if it is free, else victim way 1 if it is free, else the way that the victim LRU bit names. After the spill, the bit names the other way. A hit in a victim way also sets the bit to the other way. The bit is 0 after the clear.
 - A spill into a valid victim way evicts that way's entry, which is back-invalidated.
 - ``RELEASE`` that empties an entry frees its way. An entry found in a victim way stays there.
@@ -272,7 +272,7 @@ Back-invalidations leave in the order of the evictions of each bank. With credit
 Hash
 ----
 
-The ten low address bits are hashed with the 21-bit tag ``t = addr[30:10]``. Hash bit ``i`` is ``addr[i] XOR parity(t AND mask[i])`` for ``i`` from 0 to 9. Bits 7:0 give the set and bits 9:8 the bank. Masks 0 to 7 are the set masks and masks 8 and 9 the bank masks. The active masks are 0 after both resets have acted together, as described under Resets, so that the hash is the identity. Either reset alone leaves them unchanged.
+The ten low address bits are hashed with the 21-bit tag ``t = addr[30:10]``. Hash bit ``i`` is ``addr[i] XOR parity(t AND mask[i])`` for ``i`` from 0 to 9. Bits 7:0 give the set and bits 9:8 the bank. Masks 0 to 7 are the set masks and masks 8 and 9 the bank masks. The active masks are 0 after both resets have acted together, as described under Resets, so that the hash is the identity. Either reset alone leaves them unchanged, except for a core reset that closely follows an APB reset, as described under Resets.
 
 Rebalance walk
 --------------
@@ -322,6 +322,8 @@ A write of ``CTRL.commit`` sets ``commit_busy`` until the core has taken the sta
 - Otherwise, if the staged set masks equal the active ones and no walk is running, the new bank masks start a walk.
 - Otherwise the commit is refused: nothing changes and ``commit_refused`` is set.
 
+``commit_refused`` stays set through later commits until software writes 1 to it or the APB logic is reset.
+
 ``STATUS`` and ``ERRORS`` show the core's state as it was at most 16 ``apb_clk`` cycles earlier. ``walk_set`` shows the set under walk, and 256 when no walk runs. ``init_done`` rises when the core's arrays are cleared after a core reset. The ``ACTIVE`` registers follow commits and the end of a walk with the same delay.
 
 Resets
@@ -346,11 +348,11 @@ A reset shorter than its minimum may be missed or may act only in part.
 
 The minimum of ``rst_n`` covers the handshakes that the core reset must clear. If the APB side samples the commit acknowledge just before the core reset clears it, the request falls two ``apb_clk`` cycles later, and the core must not leave reset before it has seen the fall (21 ``clk`` cycles of low time, allowing a cycle more at each synchronizer). With both resets, the active masks are cleared only if the core is still in reset when the APB reset has crossed into the core domain, up to five ``apb_clk`` and four ``clk`` cycles after ``apb_rst_n`` falls (40 cycles of low time). The minimum of 64 cycles leaves a margin over both.
 
-**Core reset.** At the second rising edge of ``clk`` after ``rst_n`` falls, ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` go low. Two edges later the rest of the core is reset. A request accepted before its port's ready fell, and not yet answered, is dropped without a response. Back-invalidations not yet sent are dropped. After ``rst_n`` rises, the core leaves reset within four edges, clears its arrays for 260 cycles at most, and only then raises ``req*_ready``. ``bi_link_up`` rises before the clear ends. The core then holds no lines. Its active masks are those of the last commit that took effect (an APB reset alone does not clear them either). A walk in progress is dropped, and the core continues with the new bank masks, since it holds no lines to move.
+**Core reset.** At the second rising edge of ``clk`` after ``rst_n`` falls, ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` go low. Two edges later the rest of the core is reset. A request accepted before its port's ready fell, and not yet answered, is dropped without a response. Back-invalidations not yet sent are dropped. After ``rst_n`` rises, the core leaves reset within four edges, clears its arrays for 260 cycles at most, and only then raises ``req*_ready``. ``bi_link_up`` rises before the clear ends. The core then holds no lines. Its active masks are those of the last commit that took effect, unless the core reset counts as both resets (below). An APB reset alone does not clear them either. A walk in progress is dropped, and the core continues with the new bank masks, since it holds no lines to move.
 
-**APB reset.** ``apb_pready`` goes low at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and rises at the fourth edge after ``apb_rst_n`` rises, when the APB registers have left reset, which ends any wait. A transfer in progress is dropped. A transfer whose access phase is held through the reset completes after ``apb_pready`` rises, without effect: a write changes no register and a read returns 0. The core keeps running on its active masks, and a walk in progress continues.
+**APB reset.** ``apb_pready`` goes low at the second rising edge of ``apb_clk`` after ``apb_rst_n`` falls, and rises at the fourth edge after ``apb_rst_n`` rises, when the APB registers have left reset, which ends any wait. A transfer in progress is dropped. A transfer whose access phase is held through the reset completes after ``apb_pready`` rises with ``apb_pslverr`` low, without effect: a write changes no register and a read returns 0. The core keeps running on its active masks, and a walk in progress continues.
 
-**Both resets.** When ``rst_n`` and ``apb_rst_n`` are low at the same time, each for at least its minimum, and ``rst_n`` stays low until at least 60 ns after ``apb_rst_n`` falls, the slice starts as after power-up. Each domain is reset as above, and the active masks are cleared as well, so that the hash is the identity.
+**Both resets.** When ``rst_n`` and ``apb_rst_n`` are low at the same time, each for at least its minimum, and ``rst_n`` stays low until at least 60 ns after ``apb_rst_n`` falls, the slice starts as after power-up. Each domain is reset as above, and the active masks are cleared as well, so that the hash is the identity. A core reset whose ``rst_n`` falls less than 60 ns after ``apb_rst_n`` rises counts as both resets for the masks, which may then be cleared.
 
 **Commit and status handshakes.** A commit is in flight from the write of ``CTRL.commit`` until ``commit_busy`` falls. Its request crosses to the core, the core takes the staged masks and answers, and the answer crosses back. A reset may act at any point of this, and the outcome depends only on how far the commit had gone. The core takes the staged masks within three ``clk`` edges of the write, before an APB reset can withdraw the request.
 
@@ -396,7 +398,7 @@ With ``scan_mode`` high, both reset synchronizers pass their reset input straigh
 Latency
 -------
 
-With ``rsp*_ready`` held high and no other traffic, a request that hits in a main way completes its response handshake at the tenth edge after its request handshake or earlier, and one that hits in a victim way at the fourteenth or earlier.
+With ``rsp*_ready`` held high and no other traffic, a request that hits in a main way completes its response handshake at the tenth edge after its request handshake or earlier, and one that hits in a victim way at the fourteenth or earlier. A request that misses completes by the same edge as a main-way hit, or by the eighteenth edge when its address bits 19:10 equal those of a line in a victim way of its set.
 
 Revision B
 ----------

@@ -26,7 +26,7 @@ Levels
 
 The cell figures are those of the first synthesis with the replay queue at its largest accepted depth, which comes nearest the plan's 22,000 cells per bank. The top exceeds its first estimate of 15,000 by the sector table (about 5,000 cells, compared with both route entries every cycle) and the 64 response slots (about 4,900). The bank is hardened once and placed four times. Its RTL takes no parameter override at the top. Each copy learns its index from its ``bank_id`` input, which the top ties to a constant.
 
-The layout adds repair and tree cells to each level. The placed size, from the final layouts of release 1.1's clean build (``make cell-classes``), is:
+The layout adds repair and tree cells to each level. The placed size, from the final layouts of commit babbe31 (``make cell-classes``), is:
 
 .. list-table:: Placed cells
    :header-rows: 1
@@ -36,30 +36,30 @@ The layout adds repair and tree cells to each level. The placed size, from the f
      - ``kestrel_sf`` (own)
    * - synthesized logic, registers and clock gates
      - 15,939
-     - 23,993
+     - 24,489
    * - clock tree
      - 488
-     - 674
+     - 670
    * - port buffers
      - 367
      - 389
    * - setup repair
      - 668
-     - 7,059
+     - 3,623
    * - hold buffers (scan inputs, register inputs, the replacement SRAM's write data)
      - 522
-     - 1,773
+     - 1,282
    * - repeaters (slew buffers; at the top the south strip's east-west nets)
      - 444
-     - 1,135
+     - 1,799
    * - ties
      - 61
      - 52
    * - total
      - 18,489
-     - 35,075
+     - 32,304
 
-The slice places 109,031 cells of its own, taps, endcaps, fill and decap apart. The top's setup repair holds 3,163 buffers that its repair on the global routes adds in the south strip. The best top of the recovery (T1, on bank views that no commit makes) placed 32,706 cells of its own with 3,946 of setup repair.
+The slice places 106,260 cells of its own, taps, endcaps, fill and decap apart.
 
 .. list-table:: Top units
    :header-rows: 1
@@ -168,7 +168,7 @@ Edge 0 is the request handshake. All edges are of ``clk``.
      - fabric
      - response handshake
 
-A victim lookup leaves the bank at edge 6, is queued in the victim bank at edge 7, read at edge 8 and compared at edge 9, returns to the bank at edge 10, and is answered from the bank's response register at edge 11, so that its handshake falls at edge 13.
+A victim lookup leaves the bank at edge 6, is queued in the victim bank at edge 7 and read at edge 8. The victim bank writes its result register at edge 9, and that register drives the bank's ``vic_rsp_*`` directly. A victim hit is answered from the bank's response register at edge 10, so that its handshake falls at edge 12. A victim miss enters the issue register again at edge 11 and is answered as a main lookup is, with its handshake at edge 16.
 
 **Port outputs.** Each of ``req*_ready``, ``rsp*_valid``, ``bi_valid`` and ``bi_link_up`` is a flop ANDed with the inverse of ``port_rst``, and ``apb_pready`` is the inverse of the APB domain's ``port_rst``, so that they fall at the second edge after the reset pin. With ``scan_mode`` high they follow the reset pins directly.
 
@@ -407,7 +407,7 @@ The decision and the issue register form a one-cycle loop, and the issue registe
 
 **Lookup.** The read set is checked for parity and compared with the tag. A main hit answers at once, updates the pseudo-LRU and writes back when the entry or the pseudo-LRU changes. A ``LOOKUP`` that hits writes nothing. A miss whose tag bits 9:0 match a valid victim way's partial tag is sent to the victim bank, and only then is its in-flight entry held across the round trip. A victim hit is answered from the victim result at once, and the replacement-word update (victim LRU, and the valid bit when the entry was removed) is written back from the copy of the word that the in-flight entry keeps. A victim miss re-reads its set and completes as a main miss. Any other miss is answered at once. An allocating miss takes a free main way, or spills the pseudo-LRU way.
 
-**Spill.** The bank picks the victim way (an invalid one, else the one that the victim LRU bit names), writes the new partial tag and valid bit into its replacement word at write-back, and posts a spill request with a spill tag. The entry is released at write-back. The spill stays unresolved until ``spill_done`` returns its tag, which happens when the victim row has been read and, if an old entry was evicted, its back-invalidation has left on the link. While a spill is unresolved, candidates for its set are not issued, so no request to the evicted line is applied before its back-invalidation leaves. The bank has 8 spill tags and issues no allocating request or move while fewer than 5 are free. A spill becomes unresolved at the write-back that releases its entry, at the same edge. The spill's mask select is 1 (new masks) when its set lies below the walked set, or is the set under walk and this bank's walk read of it is done, or no walk has run since reset, and 0 otherwise.
+**Spill.** The bank picks the victim way (an invalid one, else the one that the victim LRU bit names), writes the new partial tag and valid bit into its replacement word at write-back, and posts a spill request with a spill tag. The entry is released at write-back. The spill stays unresolved until ``spill_done`` returns its tag, which happens when the victim row has been read and, if an old entry was evicted, its back-invalidation has left on the link. While a spill is unresolved, candidates for its set are not issued, so no request to the evicted line is applied before its back-invalidation leaves. The bank has 8 spill tags and issues no allocating request or move while fewer than 5 are free. A spill becomes unresolved at the write-back that releases its entry, at the same edge. The victim bank chooses the bank masks with which the address of an evicted entry is rebuilt (section Victim bank).
 
 **Walk.** The walk command reads set ``s``. Each valid main entry whose bank changes (``bank_id XOR parity(tag AND move_mask)``) is removed at write-back and placed in the move-out buffer of 10 entries. If either victim way is valid, the command then sends a walk read to the victim bank, which removes the moving victim entries and returns them to the route stage itself. The command keeps its in-flight entry until the victim result has returned and the replacement word has been written, and then pulses ``walk_read_done``. A move into set ``s`` is an allocating insert of a whole entry. The walk is exempt from the unresolved-spill hold for moves only.
 
@@ -442,7 +442,7 @@ The reread after a victim miss keeps the exemption of revision A from every set 
 
 An entry therefore counts as a ``LOOKUP`` from its issue until its decision. A ``LOOKUP`` answered from the main ways is released at that decision. One that is sent to the victim bank stops counting at the edge at which its victim request is queued, since its entry then holds the replacement word for a write-back, and it does not count again during a reread after a victim miss. Walk commands, moves, ``READ_SHARED``, ``READ_EXCL`` and ``RELEASE`` never count. Requests with a port status of ``PARITY`` or ``BAD_OP`` (class ``BANK_PASS``) do not count. They take an in-flight entry with the set of their lane, which the route stage sets to 0, so they hold set 0 of bank 0 for three cycles as in revision A. Counting them would be safe as well, since they read and write nothing, but the decode of class and op alone is the simpler rule.
 
-**Writes by a LOOKUP.** A ``LOOKUP`` that hits a main way, or misses without a partial-tag match, writes nothing. One that misses with a partial-tag match goes to the victim bank, which never writes the row for a ``LOOKUP``, and on a victim hit the bank writes the replacement word back from the entry's copy with the victim LRU bit turned away from the hit way. This write is the only one that a ``LOOKUP`` makes. Because the flag falls when the victim request is queued, no ``LOOKUP`` issues into the set after the decision of a victim-bound one. The ``LOOKUP`` operations issued after it up to the edge of that decision (edges 4 to 6 for a first issue at edge 3) have read the same set, however, and each of them can also go to the victim bank. Their copies of the replacement word are equal, because no write reaches the set before the first victim result, and their results return in request order. The victim bank reads one row at most every second cycle, so the victim lookups of four ``LOOKUP`` operations of one set are read at edges 8, 10, 12 and 14 and return at edges 10, 12, 14 and 16. With four victim hits the last replacement-word write enters the issue register at edge 18, and the next operation of the set issues at edge 19 at the earliest. The bank takes the returning writes lowest entry index first and behind write-backs, so the write of an older hit could follow that of a younger one and leave the older hit's victim LRU bit.
+**Writes by a LOOKUP.** A ``LOOKUP`` that hits a main way, or misses without a partial-tag match, writes nothing. One that misses with a partial-tag match goes to the victim bank, which never writes the row for a ``LOOKUP``, and on a victim hit the bank writes the replacement word back from the entry's copy with the victim LRU bit turned away from the hit way. This write is the only one that a ``LOOKUP`` makes. Because the flag falls when the victim request is queued, no ``LOOKUP`` issues into the set after the decision of a victim-bound one. The ``LOOKUP`` operations issued after it up to the edge of that decision (edges 4 to 6 for a first issue at edge 3) have read the same set, however, and each of them can also go to the victim bank. Their copies of the replacement word are equal, because no write reaches the set before the first victim result, and their results return in request order. The victim bank reads one row at most every second cycle, so the victim lookups of four ``LOOKUP`` operations of one set are read at edges 8, 10, 12 and 14, and the bank takes their results at edges 10, 12, 14 and 16. With four victim hits the last replacement-word write enters the issue register at edge 17, and the next operation of the set issues at edge 18 at the earliest. The bank takes the returning writes lowest entry index first and behind write-backs, so the write of an older hit could follow that of a younger one and leave the older hit's victim LRU bit.
 
 To avoid that, each victim hit is forwarded. When a victim lookup result with a hit arrives (``result_answer``), the replacement copy of every in-flight entry whose ``flight_set`` equals that of the entry at the head of the wait queue is loaded with ``result_repl``, through the enable of the entry's ``u_repl_gate``. The data select is unchanged, so an entry whose own decision falls in the same cycle keeps ``cmp_repl``. Every ``LOOKUP`` of the set that has still to write then holds the word of the youngest hit, and the order of their writes no longer matters. In revision A two valid entries share a set only when one of them is a port-error request, which never writes, so there the forwarding changes only copies that are never written. Holding the younger write back instead would need the order of the waiting entries, which the table does not keep.
 
@@ -452,7 +452,7 @@ On the base layout the issue-loop check reports 124.1 ps of setup slack at SS, o
 
 The response buffer keeps its bound, since the victim answers that can meet a main decision still belong to at most five in-flight entries.
 
-**Latency and throughput.** An operation issued at edge 3 holds its entry until its decision at edge 6, so in revision A the next operation of the same set issues at edge 7 at the earliest, and a victim hit holds its entry until its replacement-word write enters the issue register at edge 12. Edges below count from the first request's handshake, with ``rsp*_ready`` high and no other traffic, and every ``LOOKUP`` but the first of the last row is answered from the main ways.
+**Latency and throughput.** An operation issued at edge 3 holds its entry until its decision at edge 6, so in revision A the next operation of the same set issues at edge 7 at the earliest, and a victim hit holds its entry until its replacement-word write enters the issue register at edge 11. Edges below count from the first request's handshake, with ``rsp*_ready`` high and no other traffic, and every ``LOOKUP`` but the first of the last row is answered from the main ways.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +473,8 @@ The response buffer keeps its bound, since the victim answers that can meet a ma
      - one issue per 4 cycles and the k-th answered at edge 8 + 4k, so the port's limit of 32 outstanding responses stops the stream after about 40 requests, with about 30 of them in the replay queue, which never fills
      - one issue per cycle, each answered 8 edges after its request, with three in-flight entries in use
    * - ``LOOKUP`` behind a same-set ``LOOKUP`` that goes to the victim bank
-     - issue at edge 13 or later
-     - issue at edge 13 or later, unless it issued within three edges after the first
+     - issue at edge 12 or later
+     - issue at edge 12 or later, unless it issued within three edges after the first
 
 **ECO constraints.** Only ``ksf_bank`` changes, and the top, its RTL and the bank's ports stay as they are. The ECO adds exactly five flops (the flags), and at most 300 cells are added or moved in the placed bank. The clock tree, the macros and their placement, the pins and the outlines are frozen. The issue loop stays within one 800 MHz cycle at SS and may spend only the 80 ps of setup slack that revision A keeps for it.
 
@@ -499,11 +499,13 @@ Victim bank
    * - 45:43
      - spill tag
    * - 46
-     - mask select of the spilled way's old entry: 1 for the new masks
+     - mask select, which the victim bank does not read
    * - 51:47
      - reserved
 
-For a lookup the victim bank compares the tag with the bank's two ways, applies the op in place on a hit (removing the entry when presence becomes empty), and returns the old entry. For a spill it writes the entry into the way and, if the way held a valid entry, sends that entry to ``ksf_bi_queue`` as an eviction, after rebuilding its address with the masks that the mask select names. A spill that evicts nothing is resolved at once. For a walk read it removes the entries whose bank changes and sends them to ``ksf_route`` as moves.
+For a lookup the victim bank compares the tag with the bank's two ways, applies the op in place on a hit (removing the entry when presence becomes empty), and returns the old entry. For a spill it writes the entry into the way and, if the way held a valid entry, sends that entry to ``ksf_bi_queue`` as an eviction, after rebuilding its address with the set masks and a pair of bank masks. A spill that evicts nothing is resolved at once. For a walk read it removes the entries whose bank changes and sends them to ``ksf_route`` as moves.
+
+The bank masks of an evicted entry are chosen as its spill is merged, since a spill can wait in the queues while the route stage replaces the masks. The new bank masks are taken while a walk runs and the spill's set lies below the set under walk, or equals it and the spilling bank has reported its walk of the set finished (``walk_read_done``). The old bank masks are taken otherwise, and they equal the new ones outside a walk. A walk command is not issued while its set has an unresolved spill of its bank, and no spill into the set is posted while the walk holds it, so every spill that is merged for a set that its bank has walked was posted after that walk.
 
 .. list-table:: Victim result word
    :header-rows: 1
@@ -536,7 +538,7 @@ Configuration crossing
 
 ``ksf_apb_regs`` keeps the staged masks. A commit raises a request that ``ksf_cfg_sync`` passes through a ``ksf_sync`` into the core. The masks stay unchanged while the request is high, so the core captures them in one cycle once the synchronized request arrives, and answers with an acknowledge through another synchronizer. The APB side lowers the request when the acknowledge arrives, and the core lowers the acknowledge when the request falls.
 
-A second handshake of the same kind runs continuously from the core to the APB side. The core captures its status (``init_done``, ``walk_busy``, ``walk_set``, ``commit_refused`` events, both error counters and the ten active masks) into a hold register, raises its request, and the APB side copies the hold register when the synchronized request arrives. A round trip takes under 16 ``apb_clk`` cycles. ``commit_busy`` stays high until two status copies have arrived after the acknowledge, so a ``STATUS`` read that shows it low already shows the walk that the commit started. The refusal returns with the acknowledge. ``init_done`` crosses on a synchronizer of its own. The active masks survive a core reset and are cleared only when both resets overlap, by a synchronized copy of the APB reset. Request parity errors are counted as the route forwards them and array errors at the merge input.
+A second handshake of the same kind runs continuously from the core to the APB side. The core captures its status (``init_done``, ``walk_busy``, ``walk_set``, ``commit_refused`` events, both error counters and the ten active masks) into a hold register, raises its request, and the APB side copies the hold register when the synchronized request arrives. A round trip takes under 16 ``apb_clk`` cycles. ``commit_busy`` stays high until two status copies have arrived after the acknowledge, so a ``STATUS`` read that shows it low already shows the walk that the commit started. The refusal returns with the acknowledge. ``init_done`` crosses on a synchronizer of its own. The active masks survive a core reset. They are cleared at any edge at which the core is in reset while a synchronized copy of the APB domain's staged reset is high, which holds until two ``clk`` edges after the fourth ``apb_clk`` edge after ``apb_rst_n`` rises. Overlapping resets can therefore clear them, and so can a core reset whose ``rst_n`` falls less than 60 ns after ``apb_rst_n`` rises. Request parity errors are counted as the route forwards them and array errors at the merge input.
 
 Memories
 --------
@@ -594,9 +596,9 @@ The south strip carries every east-west net between the banks, the route stage a
 Clock tree
 ----------
 
-The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 456 buffers in six levels and brings its 5,680 registers to 192 to 208 ps after the bank's clock pin. The top's tree has 610 buffers in up to eleven levels. Its sinks are the top's 6,281 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The top's SRAMs hang on the register tree. Each of their clock pins is driven by a copy of the nearest ungated leaf buffer, placed beside the pin. A bank's SRAMs are clocked ahead of its registers instead. One BUFx12 at their clock pins takes the clock from the bank's clock pin, ahead of the tree's root, and drives each SRAM's own clock gate (``ICGx4_ASAP7_75t_L``), which stands beside the SRAM's clock pin. The SRAM then sees its edge about 20 ps before the write-data registers at FF, where the SRAMs' 50 ps of hold would otherwise take a hold cell on each of the 288 write-data pins. The address and write-data pins keep over 700 ps of setup slack at SS, and the read path gains the same time.
+The clock enters at the top's pin ``clk`` on the south edge, 4 um from the southwest corner. Both levels' trees are built by the tree builder with bounded skew, M5 wire values and BUFx4, BUFx6f and BUFx12 buffers (BUFx12 at the root), within a sink slew of 55 ps at SS. A report would have to call for a hand-placed trunk, and none does. Each bank's tree has 487 buffers in six levels and brings its 5,680 registers to 208 ps after the bank's clock pin on average at SS, with 18.9 ps of skew. The top's tree has 620 buffers in up to eleven levels. Its sinks are the top's 6,271 registers on ``clk`` and the four bank clock pins, which it drives about 200 ps earlier than the top's registers, so that the banks' registers line up with the top's. The top's SRAMs hang on the register tree. Each of their clock pins is driven by a copy of the nearest ungated leaf buffer, placed beside the pin. A bank's SRAMs are clocked ahead of its registers instead. One BUFx12 at their clock pins takes the clock from the bank's clock pin, ahead of the tree's root, and drives each SRAM's own clock gate (``ICGx4_ASAP7_75t_L``), which stands beside the SRAM's clock pin. The SRAM then sees its edge about 20 ps before the write-data registers at FF, where the SRAMs' 50 ps of hold would otherwise take a hold cell on each of the 288 write-data pins. The address and write-data pins keep over 700 ps of setup slack at SS, and the read path gains the same time.
 
-At SS, measured flat on the final layouts of commit 781a5c8, the banks' registers are clocked at 399 to 427 ps, the top's at 420 to 453 ps and the SRAMs at 429 to 446 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (53.8 ps as built). ``apb_clk`` has its own tree of 32 buffers for 514 registers, at 236 to 247 ps.
+At SS, measured flat on the final layouts of commit babbe31, the banks' registers are clocked at 412 to 442 ps, the top's at 407 to 444 ps, the banks' SRAMs at 363 to 377 ps and the top's SRAMs at 424 to 427 ps. The limits are 595 ps of insertion delay at every register and SRAM clock pin, and 100 ps of skew over every register of the flat design (37.2 ps as built). ``apb_clk`` has its own tree of 46 buffers for 514 registers, at 248 to 257 ps.
 
 Power grid
 ----------
