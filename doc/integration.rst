@@ -3,7 +3,7 @@ Kestrel-SF integration notes
 
 Kestrel-SF is delivered as the hard macro ``kestrel_sf``, 425.574 x 155.52 um in ASAP7 for an 800 MHz core clock. Four copies of the hard macro ``ksf_bank`` (85.374 x 130.68 um) stand along its north edge, and both levels are handed off with their own views. The behaviour at the ports is defined in the Kestrel-SF interface document, and the implementation in the Kestrel-SF specification. These notes give what is needed to place, feed, clock, reset and time the slice on the die.
 
-Each level of each revision has its own sign-off configuration. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it, and the figures below are those of the layouts in the hand-off folders, each from the run that it names.
+Each level of each revision has its own sign-off configuration. On the layouts of commit babbe31, ``ksf_bank``, ``ksf_bank-eco`` and ``kestrel_sf-eco`` pass sign-off. ``kestrel_sf`` passes every check and every target of the specification, but misses its own goal of 31,500 placed cells with 32,304 and is therefore not signed off. Each hand-off folder carries the report of its configuration's last sign-off run and the open items that apply to it, and the figures below are those of these layouts, each from the run that it names.
 
 Views and corners
 -----------------

@@ -286,3 +286,13 @@ Each row is a run that decided something. Times are at SS for setup and at the w
      - 0 after three mend rounds
      - bank 3,511 (B 3,535), top 5,458
      - ``r19_release_1_1.rst``
+   * - back-invalidation address mend, both levels from an empty ``build/``
+     - both
+     - sign-off
+     - bank +75.2 (B +41.7), top +40.3 (B +46.4)
+     - 0
+     - bank +15.3, top +12.4
+     - up to 136% near (272.5, 22.8) um
+     - 0, no mend round
+     - bank 3,511 (B 3,535), top 5,271
+     - ``r20_back_invalidation_mend.rst``

@@ -7,20 +7,20 @@ kestrel_sf,bench_max_outstanding_port0,26
 kestrel_sf,bench_max_outstanding_port1,23
 kestrel_sf,bench_victim_hit_cycles,12
 kestrel_sf,bench_victim_port_busy_pct,71.7
-kestrel_sf,cell_area_um2,5457.85
+kestrel_sf,cell_area_um2,5270.96
 kestrel_sf,core_area_um2,28726.2
 kestrel_sf,die_area_um2,66185.3
 kestrel_sf,excepted_endpoints,4406
 kestrel_sf,exceptions,12
-kestrel_sf,hold_slack_ns,0.014175
+kestrel_sf,hold_slack_ns,0.012375
 kestrel_sf,max_delays_ns,11.25
 kestrel_sf,period_ns,1.25
-kestrel_sf,power_mw,142.69
-kestrel_sf,setup_slack_ns,0.018572
-kestrel_sf,slice_logic_power_mw,64.6902
-kestrel_sf,synth_cells,24903
-kestrel_sf,timed_endpoints,30286
-kestrel_sf,wire_length_um,524168
+kestrel_sf,power_mw,142.339
+kestrel_sf,setup_slack_ns,0.040251
+kestrel_sf,slice_logic_power_mw,64.3391
+kestrel_sf,synth_cells,25008
+kestrel_sf,timed_endpoints,30246
+kestrel_sf,wire_length_um,520076
 kestrel_sf-eco,bench_back_invalidations_per_cycle,0.725
 kestrel_sf-eco,bench_bank_hit_cycles,8
 kestrel_sf-eco,bench_cycles,40029
@@ -29,19 +29,19 @@ kestrel_sf-eco,bench_max_outstanding_port0,26
 kestrel_sf-eco,bench_max_outstanding_port1,23
 kestrel_sf-eco,bench_victim_hit_cycles,12
 kestrel_sf-eco,bench_victim_port_busy_pct,73.5
-kestrel_sf-eco,cell_area_um2,5457.85
+kestrel_sf-eco,cell_area_um2,5270.96
 kestrel_sf-eco,core_area_um2,28726.2
 kestrel_sf-eco,die_area_um2,66185.3
 kestrel_sf-eco,excepted_endpoints,4406
 kestrel_sf-eco,exceptions,12
-kestrel_sf-eco,hold_slack_ns,0.014175
+kestrel_sf-eco,hold_slack_ns,0.012375
 kestrel_sf-eco,max_delays_ns,11.25
 kestrel_sf-eco,period_ns,1.25
-kestrel_sf-eco,power_mw,143.052
-kestrel_sf-eco,setup_slack_ns,0.018614
-kestrel_sf-eco,synth_cells,24903
-kestrel_sf-eco,timed_endpoints,30286
-kestrel_sf-eco,wire_length_um,524168
+kestrel_sf-eco,power_mw,142.704
+kestrel_sf-eco,setup_slack_ns,0.046416
+kestrel_sf-eco,synth_cells,25008
+kestrel_sf-eco,timed_endpoints,30246
+kestrel_sf-eco,wire_length_um,520076
 ksf_bank,bench_back_invalidations_per_cycle,0.714
 ksf_bank,bench_bank_hit_cycles,8
 ksf_bank,bench_cycles,43229
