@@ -113,4 +113,18 @@ The banks' recorded figures did not move. The tops' cell area, slacks, power, sy
 
 ``make check-traces-eco`` at commit acfc025 passed (``PASS traces explained``): every run's first change in revision B comes from a ``LOOKUP`` issued under the new rule.
 
-Not done: the layouts were not rebuilt in a fresh clone by one ``make signoff``, and no release was marked.
+The clean build
+---------------
+
+A fresh clone of commit 4d5fe53 with an empty ``build/`` ran ``make signoff THREADS=8`` from 12:06 to 13:10 (63 min 44 s), with ``.ci/run`` in another fresh clone beside it for its first 3 minutes. Every final DEF, netlist, parasitics file and GDS of both revisions at both levels, and the bank's views, are byte-equal to the working tree's. The sign-off runs, without the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS ksf_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ksf_bank-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN kestrel_sf (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS kestrel_sf-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed in all four, so the recorded figures hold. ``make checks`` (scan shift, flat timing, issue loop, SLVT, channels, traces, equivalence, feed points, cell goals) and ``make checks-eco`` (all nine) passed, the make exited 0, and ``make handoff`` filled the four folders (``handoff build/handoff/B/kestrel_sf: sign-off PASS, 0 pending rows``). ``.ci/run`` passed in 2 min 57 s with an empty ``HOME``.
+
+Not done: no run with the release bars, under which ``kestrel_sf`` fails on its open goal, so no release was marked.

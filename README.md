@@ -8,7 +8,7 @@ The top, routed: four banks along the north edge, the ports, route stage and res
 
 ## Status
 
-The current layouts are those of commit babbe31, built from an empty `build/` in the working tree (THREADS=8), and every figure below comes from them unless it names another run. They hold the victim bank's choice of bank masks for an evicted line, which since commit babbe31 is made when the victim bank merges the spill (Kestrel-SF specification, section Victim bank). The bank's RTL and flow are unchanged since release 1.1 (commit 36d876a), and both banks' sign-off figures equal release 1.1's; the top was laid out again. `signoff run --record` of commit acfc025 gave SIGNOFF PASS for `ksf_bank` (28 checks), `ksf_bank-eco` (29; 233 cells added, 10 removed, none moved) and `kestrel_sf-eco` (30 checks, its netlist equal to revision A's). `kestrel_sf` gave SIGNOFF OPEN: 28 checks passed, and `goals` failed only on its own placed cells (32,304 against 31,500), which is listed in `signoff/pending`, so `kestrel_sf` is not signed off. `make checks` and `make checks-eco` passed on these layouts. Run record: `runs/r20_back_invalidation_mend.rst`. No release has been made of these layouts: release 1.1 is commit 36d876a (`runs/r19_release_1_1.rst`), and the layouts of commit babbe31 have not been through one uninterrupted `make signoff` in a fresh clone.
+The current layouts are those of commit babbe31, built from an empty `build/` in the working tree (THREADS=8), and every figure below comes from them unless it names another run. They hold the victim bank's choice of bank masks for an evicted line, which since commit babbe31 is made when the victim bank merges the spill (Kestrel-SF specification, section Victim bank). The bank's RTL and flow are unchanged since release 1.1 (commit 36d876a), and both banks' sign-off figures equal release 1.1's; the top was laid out again. `signoff run --record` of commit acfc025 in the working tree gave SIGNOFF PASS for `ksf_bank` (28 checks), `ksf_bank-eco` (29; 233 cells added, 10 removed, none moved) and `kestrel_sf-eco` (30 checks, its netlist equal to revision A's). `kestrel_sf` gave SIGNOFF OPEN: 28 checks passed, and `goals` failed only on its own placed cells (32,304 against 31,500), which is listed in `signoff/pending`, so `kestrel_sf` is not signed off. Run record: `runs/r20_back_invalidation_mend.rst`. One uninterrupted `make signoff THREADS=8` in a fresh clone of commit 4d5fe53 with an empty `build/` took 63 minutes 44 seconds and exited 0: it rebuilt both revisions at both levels to layouts byte-equal to the working tree's, gave SIGNOFF PASS for `ksf_bank` (29 checks), `ksf_bank-eco` (30) and `kestrel_sf-eco` (31) and SIGNOFF OPEN for `kestrel_sf` (29 passed, `goals` open), and passed `make checks` and `make checks-eco`; `make handoff` then filled the four hand-off folders. It ran without the release bars, under which `kestrel_sf` fails on its open goal, so no release was marked: release 1.1 remains commit 36d876a (`runs/r19_release_1_1.rst`).
 
 | target | limit | `ksf_bank` A | `ksf_bank` B | `kestrel_sf` A | `kestrel_sf` B | source |
 |---|---|---|---|---|---|---|
@@ -65,7 +65,7 @@ What limits the open goals: the top's setup repair holds 3,623 cells, most of th
 
 | command | result |
 |---|---|
-| `make ci` | the landing checks (the test command): 8 minutes 24 seconds for `.ci/run` in a fresh clone with an empty `HOME` at commit dd4556e |
+| `make ci` | the landing checks (the test command): 2 minutes 57 seconds for `.ci/run` in a fresh clone with an empty `HOME` at commit 4d5fe53, beside a `make signoff` |
 | `make synth`, `make place`, `make final` | synthesis, placement or the full layout of the bank and then the top |
 | `make` | both levels of both revisions and their views (GDS, LEF, Liberty, netlist, SPEF, SDC), under `build/flow/<level>/views/` and `build/eco/flow/<level>/views/` |
 | `make signoff` | `make`, the four sign-off runs and the own checks of both revisions |
