@@ -41,6 +41,7 @@ Open:
 
 - `kestrel_sf` is not signed off: its goal of 31,500 own placed cells is missed with 32,304, and its goal of 1,000 repeaters with 1,799, after three or more attempts in release 1.1. Both are listed in `signoff/pending` with their figures and causes (below).
 - Mutant 94 of the bank's control draw (`walk_start` stuck at 0 in the logic of `walked_set`) survives in both revisions. `walked_set` forms only the bank's mask-select bit, which the top no longer reads, so no port of the slice shows it. The bit and its logic stay in the bank until the bank is laid out again.
+- A walk command that finds a parity error in its main set sends no walk read, so that set's victim lines are not moved, and a later spill there rebuilds an evicted victim line's address with the new bank masks. This follows from the RTL and was not run; the set already reports `ARRAY_ERROR`, and a victim line left unmoved by it is misplaced either way.
 - Mutant 17 of the bank's draw (the victim-request queue's room flag held at 1) survives in both revisions. Mutant 27 (the flag computed one request early) is caught by `victim_queue_room`. By the bound in the specification's Buffers paragraph, traffic from the ports cannot overflow the queue without the flag: the bench's deepest queue after reset is 5 with the flag held and 4 without (`make victim-queue-depth`, release 1.1). This rests on an argument from the RTL and a measurement, not a proof.
 - Survivors 0, 9 and 108 (109 in revision B) of the bank's draw were read in the RTL as invisible at the ports (an empty buffer's head copy, extra reads of the replacement SRAM, a free replay-queue entry). This was not proved.
 - The port traces of the frozen RTL differ from those of the first verified RTL in 4 of the 12 runs, since the frozen RTL decides a mask commit one cycle later (`runs/r09_traces.rst`). The first verified RTL was not run again on the current bench.
